@@ -84,7 +84,8 @@ strobe. Unused addresses read as zero and ignore writes.
 =======  ================  ======  ===========  ============================
 Address  Name              Access  Reset        Description
 =======  ================  ======  ===========  ============================
-0x000    ``ID``            R       0x4F434D01   identity and version
+0x000    ``ID``            R       see below    [31:8] 0x4F434D, [7:0]
+                                                image version
 0x001    ``IMAGE``         R       0 or 1       1 in the golden image
 0x002    ``LOCK``          R       0            [0] PLL A locked, [1] PLL B
                                                 locked, [8] PLL A lost lock
@@ -104,6 +105,19 @@ Address  Name              Access  Reset        Description
 0x008    ``LED``           RW      0            [3:0] user LEDs
 0x00F    ``SCRATCH``       RW      0            no effect
 =======  ================  ======  ===========  ============================
+
+The version byte of ``ID`` is set by each image when it is built. The
+golden image keeps its version, because it cannot be rewritten in the
+field, and the production image raises its own with every release that
+changes what the host sees. The values are given in the following table.
+
+==========  =======  ============  =========================================
+Image       Release  ``ID``        Change seen by the host
+==========  =======  ============  =========================================
+Golden      1.0      0x4F434D01    none, the recovery image
+Production  1.0      0x4F434D01    first release
+Production  1.1      0x4F434D02    fit result word 12, fit packet version 2
+==========  =======  ============  =========================================
 
 2.3  dsp Domain (1)
 -------------------
@@ -301,7 +315,7 @@ Address        Name                  Access  Reset   Description
                                                      one word per slot
 0x020 - 0x02F  ``FIT_LO_SPACING``    RW      0       float32 MHz, LO step,
                                                      one word per slot
-0x040 - 0x04B  ``FIT_RESULT``        R       0       words 0 to 11 of the
+0x040 - 0x04C  ``FIT_RESULT``        R       0       words 0 to 12 of the
                                                      last result (section
                                                      3.3)
 =============  ====================  ======  ======  ========================
@@ -495,7 +509,8 @@ Offset  Size  Field
 ======  ====  ===============================================================
 0       4     magic 0x4F434D31
 4       1     type: 1 spectrum, 2 fit result, 3 status
-5       1     version, 1
+5       1     version of the packet type: spectrum 1, fit result 2,
+              status 1
 6       2     sequence number, one counter for all packets
 8       4     time stamp, seconds
 12      4     [29:0] time stamp, nanoseconds, [30] time not aligned,
@@ -546,8 +561,8 @@ Offset  Size  Field
 
 One fit result packet is sent for every result of the fit unit. The time
 stamp is the eth-domain time at which the result arrived (its toggle seen
-after two synchronizer stages). The payload is 64 bytes, the header and the
-12 result words, word 0 first, given in the following table.
+after two synchronizer stages). The payload is 68 bytes, the header and the
+13 result words, word 0 first, given in the following table.
 
 ======  ====  ===============================================================
 Offset  Size  Field
@@ -564,9 +579,14 @@ Offset  Size  Field
 52      4     power Y, single
 56      4     noise density, single
 60      4     fit_clk cycles the fit took
+64      4     power imbalance, 10 log10(X / Y) in dB, single
 ======  ====  ===============================================================
 
-An invalid result carries 0x7FC00000 (quiet NaN) at offsets 32 to 56.
+An invalid result carries 0x7FC00000 (quiet NaN) at offsets 32 to 56 and
+at offset 64, so no word of an invalid result keeps an earlier fit's value.
+Version 1 of this packet, sent by release 1.0, ends at offset 64 without
+the power imbalance. The spectrum and status packets are unchanged and keep
+version 1, so a host of release 1.0 still takes them.
 Between two spectrum packets a waiting status packet is sent first, then a
 waiting fit result. A result that arrives while the previous one is still
 waiting replaces it, and a result that arrives while ``TX_CTRL`` [0] is

@@ -843,6 +843,8 @@ Result             Definition
 ``power_x``        plateau level of X times the symbol rate in bins
 ``power_y``        plateau level of Y times the symbol rate in bins
 ``noise_density``  noise line of the sum at the centre, per MHz
+``imbalance``      10 log10 of the closing plateau level of X over that of Y,
+                   each above its own noise line, dB
 ``excluded``       points dropped because either polarization is bad
 ``overflow``       points that carry the overflow flag
 =================  ==========================================================
@@ -853,6 +855,23 @@ result is also invalid, with its reason code (Interface Specification,
 section 2.6), when a shoulder or the plateau has fewer than 64 points, an
 edge window fewer than 16, an edge slope has the wrong sign or its points
 share one frequency, or the plateau or the noise is not positive.
+
+The imbalance is computed last, after the closing OSNR, by one division of
+the two closing levels, one log2 lookup in the table that the OSNR uses and
+one multiplication by 10 log10(2). Both levels are positive whenever the
+result is valid (stages 6 and 7 of the reason codes), so the ratio is a
+positive normal number. The accuracy targets over 500 synthetic channels
+drawn across the range above are given in the following table. The misses
+of each are printed, and the corner channels of the evaluation include both
+ends of the OSNR and imbalance ranges.
+
+==============  ====================================  ======================
+Result          Within                                Share of the channels
+==============  ====================================  ======================
+``osnr``        0.5 dB of the true OSNR               at least 95 %
+``roll_off``    0.02 of the true roll-off             at least 95 %
+``imbalance``   0.1 dB of the true imbalance          at least 95 %
+==============  ====================================  ======================
 
 Over 500 synthetic channels drawn across the range above, all 500 fits were
 valid and within 0.5 dB of the true OSNR and 0.02 of the true roll-off. The
@@ -912,6 +931,9 @@ edge moments (x 3)     sums of dx^2 and dx dtheta of each edge window
 final                  as regions, also for X and Y alone
 =====================  =======================================================
 
+The program ends after the last pass with the closing OSNR and then the
+imbalance, outside any loop.
+
 The program is written and assembled by ``model/fit_machine.py``, which
 also runs it on a sweep. ``scripts/fit_microcode.py`` generates the program,
 constant and table ROMs of the RTL from it.
@@ -937,6 +959,8 @@ with the exceptions below.
   positive normal number, because its log2 raises an error. The unit then
   reports reason 0x50.
 * The cycle count (word 11) is not part of the model.
+* An invalid result carries 0x7FC00000 in words 4 to 10 and 12, in the
+  model's words as in the unit's, whatever the previous fit left.
 
 ``tests/test_fit_machine.py`` runs the program in ``model/fit_machine.py``
 against the model on the evaluation channels and on invalid sweeps.
@@ -953,6 +977,25 @@ latency. The SRAM is not the limit, since a point needs two reads. The time
 depends only on the size of the sweep and on where an invalid result ends
 the fit, and it is far shorter than the sweep itself (1,024 steps of 2^10
 frames take about 9 s).
+
+8.5  Growth Over Release 1.0
+----------------------------
+
+The imbalance must not grow the fit unit by more than a tenth, so it adds
+no hard block. The limits are given in the following table, from the fit
+unit of the synthesized netlist of release 1.0 (run 10) and the fit time of
+section 8.4 by the issue delays of the program. ``make implement`` checks
+the synthesized counts with ``scripts/check_fit_growth.py``.
+
+===================  ============  =============
+Item                 Release 1.0   Limit
+===================  ============  =============
+LUT4                 5,430         5,973
+Flip-flops           3,951         4,346
+EBR                  4             4
+MULT18X18D           4             4
+Fit time, cycles     47,222,602    51,944,862
+===================  ============  =============
 
 9  Resets
 =========

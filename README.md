@@ -69,7 +69,7 @@ test files.
 | Image suppression by calibrated gains | 36.4 to 47.8 dB (100 ps skew, two-step) | >= 30 dB | `runs/model-demos.md`, 9014dc5 |
 | Fits within 0.5 dB OSNR and 0.02 roll-off (model) | 500 of 500 | >= 95 % | `runs/fit-eval.md`, d5650be |
 | RTL against the models | filter, FFT, correction and power word for word at unit level; fit core equal to the float32 model in every result word of 56 fits; top-level spectra and fit packets against the models | exact | `make ci`, 3e72524 |
-| Timing, full device | run 10: every clock met, hold too, on seeds 3 and 4 (4 is the committed seed); seeds 1 and 2 were still routing after 113 and 100 minutes (480 and 161,759 wires overused) and were stopped, so they are reported as stopped, neither met nor missed | every clock on the committed seed and one other, hold too | `runs/pnr-10-full/record.md`, 5f82841 |
+| Timing, full device | run 10: every clock met, hold too, on seeds 3 and 4 (4 is the committed seed); seeds 1 and 2 were still routing after 113 and 100 minutes (480 and 161,759 arcs still to route) and were stopped, so they count as misses | every clock on the committed seed and one other, hold too | `runs/pnr-10-full/record.md`, 5f82841 |
 | Timing, full device, previous | run 09: every clock met with hold on seeds 1, 3 and 4; seed 2 misses eth_clk at 121.8 MHz | as above | `runs/pnr-09-full/record.md`, b17f45e |
 | Hold | 0 violations on every finished seed of runs 08, 09 and 10, with the closing analysis in each log; the check fails on a design built to violate hold (`tests/test_hold_check.py`) | no violation | `runs/pnr-10-full/record.md`, 5f82841 |
 | Timing, out of context | every unit met on seeds 1 to 3 but the FFT on seed 2 (164.8 MHz) and the Ethernet unit on seeds 1 and 3 (164.0, 150.8 MHz); the stitcher now meets 133 MHz (149.1 to 155.9) | 167 MHz dsp and eth, 160 adc, 133 sram, 100 fit | `runs/ooc-03/record.md`, b17f45e and 74aab9b |
@@ -121,7 +121,7 @@ listed here with its reason.
 | # | Item | Kind | Reason |
 |---|---|---|---|
 | 1 | eth_clk margin | weakness, missed on one seed of run 09 | eth_clk has the least margin of every clock: 125.6 and 126.1 MHz on seeds 4 and 3 of run 10, 121.8 MHz on seed 2 of run 09. The limit is the packetizer's choice of the next status or fit word (`record_word`, a 16-to-1 fit word select beside an 8-to-1 status select) with 6.6 of 7.9 ns in routing, or the register read mux of the Ethernet unit. Loading the record words into a shift register at the start of a status or fit packet would remove the select. |
-| 2 | Seeds that do not finish routing | not reported | Seeds 1 and 2 of run 10 were still routing after 113 and 100 minutes (480 and 161,759 wires overused) and were stopped, as were seeds 2 and 3 of run 08; every seed of run 09 finished in 33 to 44 minutes. The router's convergence depends on the seed and on the hard-block binding, so only two of the four seeds of the release run are reported with figures. |
+| 2 | Seeds that do not finish routing | not reported | Seeds 1 and 2 of run 10 were still routing after 113 and 100 minutes (480 and 161,759 arcs still to route, the column of router1's progress table that earlier records called overused wires) and were stopped, as were seeds 2 and 3 of run 08; every seed of run 09 finished in 33 to 44 minutes. The router's convergence depends on the seed and on the hard-block binding, so only two of the four seeds of the release run are reported with figures. |
 | 3 | Out-of-context misses | missed target | The FFT misses 167 MHz on seed 2 (164.8 MHz, the last -j turn's saturation compare placed 32 rows away) and the Ethernet unit on seeds 1 and 3 (164.0 and 150.8 MHz, the packetizer's stream control, mostly routing) (`runs/ooc-03`). Every other unit meets its target on every seed. |
 | 4 | ADC LVDS data lanes | missed budget | -0.034 ns at 20 ps taps with zero trims, because the 128-tap scan cannot always see a whole eye and the data lanes are not checked between retrains. Training now ends a run at a word change, needs a 36-tap eye and prefers a whole eye (review row S14). The trim registers set from a board measurement close it (0.156 ns); no board is available here. |
 | 5 | RGMII transmit | missed budget | -0.05 ns against the 1.2 ns TsetupT at the FPGA pins with assumed pad skews (+0.10 ns against TsetupR at the PHY). Setup and hold are equal, so the clock phase cannot help; the data sheet's I/O skews, or forwarding TXC from eth_clk with the PHY's own delay, are the next steps. |

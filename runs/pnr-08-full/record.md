@@ -41,9 +41,10 @@ the committed seed of run 07.
 Seeds 1 and 4 meet every clock with no hold violation, and both logs carry
 the closing timing analysis. Seed 1 took 37 minutes and seed 4 47 minutes.
 Seeds 2 and 3 were still routing after 49 minutes, with 134,000 and 76,000
-wires overused at router iterations 197,000 and 274,000 (seed 1 finished at
-380,000 iterations after 1,165 s of routing). They were stopped to free the
-cores for run 09, so they are reported as stopped, neither met nor missed.
+arcs still to route at router iterations 197,000 and 274,000 (seed 1
+finished at 380,000 iterations after 1,165 s of routing). They were stopped
+to free the cores for run 09, and count as misses. (This record first
+called the remaining arcs overused wires.)
 
 The stitcher's fix moves sram_clk from 108.8 to 114.0 MHz (run 07) to
 138.8 to 139.5 MHz, and the training pipeline moves adc_clk Y from 121.1 to

@@ -36,9 +36,11 @@ run 09.
 Seeds 3 and 4 meet every clock with no hold violation, and both logs carry
 the closing timing analysis; seed 4 is the committed seed. Seeds 1 and 2
 did not finish routing. Seed 1 reached router iteration 390,000 with 480
-wires still overused after 113 minutes (it had been down to 194), and seed
-2 iteration 167,000 with 161,759 overused after 100 minutes; both were
-stopped, so they are reported as stopped, neither met nor missed. Seeds 2
+arcs still to route after 113 minutes (it had been down to 194), and seed
+2 iteration 167,000 with 161,759 arcs still to route after 100 minutes.
+Both were stopped by hand. The column of router1's progress table quoted
+here counts arcs not yet routed, not overused wires, as this record first
+said. A seed that does not finish is a miss. Seeds 2
 and 3 of run 08 ended the same way, while every seed of run 09 finished in
 33 to 44 minutes, so the router's convergence on this design depends on
 the seed and on the binding.

@@ -145,19 +145,24 @@ pack: synth
 # ----------------------------------------------------------------------------
 
 # A run that misses timing still leaves its report, routed netlist and
-# summary; the target then fails with nextpnr's status
+# summary; the target then fails with nextpnr's status. A seed still running
+# at PNR_LIMIT minutes is stopped and reported with the router's progress.
+PNR_LIMIT    ?= 120
+
 pnr: synth
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
 	status=0; $(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN) \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/report.json -- \
 	  /usr/bin/time -v -o $(BUILD)/pnr/seed$(SEED)/time.txt \
+	  timeout $(PNR_LIMIT)m \
 	  nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/synth/$(TOP).json \
 	  --placer static --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
 	  --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	  --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log || status=$$?; \
-	$(PYTHON) scripts/pnr_report.py $(BUILD)/pnr/seed$(SEED) || status=$${status/#0/1}; \
+	$(PYTHON) scripts/pnr_report.py $(BUILD)/pnr/seed$(SEED) --exit-status $$status \
+	  --limit-minutes $(PNR_LIMIT) || status=$${status/#0/1}; \
 	exit $$status
 
 seeds: synth
@@ -166,7 +171,13 @@ seeds: synth
 seed-%:
 	$(MAKE) pnr SEED=$*
 
-full: synth seeds
+# Every seed in one table; the target fails unless the committed seed and
+# one other meet every clock with hold
+full: synth
+	status=0; $(MAKE) seeds || status=1; \
+	$(PYTHON) scripts/pnr_seeds.py --root $(BUILD)/pnr --seeds $(SEEDS) --committed $(SEED) \
+	  --out $(BUILD)/pnr/seeds.md || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing per unit, outside CI

@@ -197,10 +197,41 @@ def placement_picture(routed_path, png_path, scale=4):
     write_png(png_path, width, height + legend_height, pixels + legend)
 
 
+# Progress rows of the two routers
+ROUTER1_ROW = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+\d+\s+\d+ \|\s+(\d+)\|\s+[\d.]+\s+([\d.]+)\|")
+ROUTER2_ROW = re.compile(r"^Info:\s+iter=(\d+)\s+wires=(\d+)\s+overused=(\d+)\s+overuse=(\d+)")
+
+
+def router_progress(log):
+    """Last progress row of the router, as text, or None"""
+    last = None
+    for line in log.splitlines():
+        match = ROUTER1_ROW.match(line)
+        if match:
+            last = (f"router1 iteration {int(match.group(1)):,}, {int(match.group(2)):,} arcs still to route, "
+                    f"{float(match.group(3)) / 60:.0f} min in the router")
+            continue
+        match = ROUTER2_ROW.match(line)
+        if match:
+            last = (f"router2 iteration {match.group(1)}, {int(match.group(3)):,} overused wires "
+                    f"of {int(match.group(2)):,}")
+    return last
+
+
+def stopped_text(log, minutes):
+    progress = router_progress(log)
+    if progress is None:
+        stage = "placement" if "Routing.." not in log else "routing"
+        progress = f"stopped in {stage}"
+    return f"stopped at the limit of {minutes} min: {progress}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run_dir")
     parser.add_argument("--out", help="folder for summary.md and placement.png (default: run_dir)")
+    parser.add_argument("--exit-status", type=int, help="nextpnr's exit status; 124 is a stop at the limit")
+    parser.add_argument("--limit-minutes", type=int, help="the limit the run was given")
     arguments = parser.parse_args()
     run = arguments.run_dir
     out = arguments.out or run
@@ -208,6 +239,7 @@ def main():
 
     log_path = os.path.join(run, "nextpnr.log")
     if not os.path.exists(log_path):
+        write_result(out, "failed", "nextpnr.log missing")
         sys.exit(f"pnr_report: {log_path} missing")
     with open(log_path, errors="replace") as handle:
         log = handle.read()
@@ -215,9 +247,16 @@ def main():
 
     lines = ["# Place and route summary", ""]
     report_path = os.path.join(run, "report.json")
+    if arguments.exit_status == 124:
+        text = stopped_text(log, arguments.limit_minutes)
+        lines += [text, "", hold_line, ""]
+        write_summary(out, lines)
+        write_result(out, "stopped", text)
+        return 1
     if not os.path.exists(report_path):
         lines += [f"report.json missing from {run}", "", hold_line, ""]
         write_summary(out, lines)
+        write_result(out, "failed", f"report.json missing, exit status {arguments.exit_status}")
         return 1
     with open(report_path) as handle:
         report = json.load(handle)
@@ -228,11 +267,13 @@ def main():
     # Clocks
     lines += ["| Clock | Achieved MHz | Target MHz | Result |", "|---|---:|---:|---|"]
     failed = not hold_passed
+    clocks = {}
     for clock, figures in sorted(report["fmax"].items()):
         target = target_of(clock) or figures.get("constraint")
         achieved = figures["achieved"]
         passed = target is not None and achieved >= target
         failed |= not passed
+        clocks[clock] = {"achieved": achieved, "target": target, "met": passed}
         lines.append(f"| {clock} | {achieved:.2f} | {target} | {'met' if passed else 'MISSED'} |")
     lines.append("")
 
@@ -259,6 +300,7 @@ def main():
 
     # Run time and hold
     time_path = os.path.join(run, "time.txt")
+    wall = None
     if os.path.exists(time_path):
         with open(time_path) as handle:
             text = handle.read()
@@ -271,6 +313,9 @@ def main():
     lines.append(hold_line)
     lines.append("")
     write_summary(out, lines)
+    state = "missed" if failed or arguments.exit_status not in (None, 0) else "met"
+    write_result(out, state, hold_line, clocks=clocks, hold=hold_passed,
+                 wall=wall.group(1) if wall else None)
 
     routed = os.path.join(run, "routed.json")
     if os.path.exists(routed):
@@ -279,6 +324,11 @@ def main():
         print("pnr_report: routed.json missing, no placement picture")
         return 1
     return 1 if failed else 0
+
+
+def write_result(out, state, text, **figures):
+    with open(os.path.join(out, "result.json"), "w") as handle:
+        json.dump(dict(state=state, text=text, **figures), handle, indent=1)
 
 
 def write_summary(out, lines):

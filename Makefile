@@ -29,7 +29,7 @@ STAGE        := $(PYTHON) scripts/stage.py --stamps $(BUILD)/stamps
 # An ABC run that crashes fails synthesis instead of leaving a warning
 YOSYS_FAIL   := ABC: execution of command
 
-.PHONY: ci lint test test-long coverage gate implement synth pins pack cdc cdc-routed handoff handoff-routed pnr seeds full ooc ooc-runs results rates clean
+.PHONY: ci lint test test-long coverage gate implement synth pins pack cdc cdc-routed handoff handoff-routed fit-growth pnr seeds full ooc ooc-runs results rates clean
 
 # CI: everything but place and route; the tests run beside synthesis, and
 # the test total is printed last
@@ -38,7 +38,7 @@ ci:
 	$(MAKE) -j2 --output-sync=target test implement
 	@grep '^tests:' $(BUILD)/test.log | tail -n 1
 
-implement: pins pack cdc handoff
+implement: pins pack cdc handoff fit-growth
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -134,6 +134,11 @@ handoff: synth
 handoff-routed:
 	$(PYTHON) scripts/check_handoff.py --netlist $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
 	  --pnr $(BUILD)/pnr/seed$(SEED) --out $(BUILD)/handoff
+
+# The fit unit's share of the netlist and the program's fit time against
+# the growth bars of release 1.1
+fit-growth: synth
+	$(PYTHON) scripts/check_fit_growth.py --netlist $(BUILD)/synth/$(TOP).json
 
 pack: synth
 	mkdir -p $(BUILD)/pack

@@ -5,6 +5,7 @@
 import os
 import struct
 import sys
+from types import SimpleNamespace
 
 import numpy as np
 import pytest
@@ -14,6 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import test_top as tt  # noqa: E402
 import test_unit_fit as unit  # noqa: E402
+import test_unit_fit_imbalance as imbalance  # noqa: E402
 import top_support as ts  # noqa: E402
 from model.channel import Channel, Plan, generate  # noqa: E402
 from model.fit_model import Sweep, fit  # noqa: E402
@@ -72,7 +74,7 @@ def write_lo(host, slot, plan, tag):
 
 
 def read_results(host, tag):
-    for word in range(12):
+    for word in range(ts.FIT_WORDS):
         host.read(FIT, FIT_RESULT + word, "%s.result%d" % (tag, word))
     host.read(FIT, FIT_STATUS, tag + ".status")
     host.read(FIT, FIT_COUNT, tag + ".count")
@@ -197,7 +199,7 @@ def fit_packets(result, stream):
 
 
 def register_words(result, tag):
-    return [tt.read_value(result, "%s.result%d" % (tag, word)) for word in range(12)]
+    return [tt.read_value(result, "%s.result%d" % (tag, word)) for word in range(ts.FIT_WORDS)]
 
 
 def sweep_number(stream, slot):
@@ -208,7 +210,7 @@ def sweep_number(stream, slot):
 def check_fit(result, problems, summary, label, job, model, packet, registers, after):
     # The registers match the model, the packet holds the same words, and
     # the packet's time stamp lies between the start and the packet
-    for miss in unit.compare(job, registers, model):
+    for miss in imbalance.result_misses(job, registers, model):
         problems.append("%s: FIT_RESULT %s" % (label, miss))
     if not registers[11]:
         problems.append("%s: no cycle count in word 11" % label)
@@ -341,9 +343,39 @@ def test_top_fit_reset():
 
 
 def test_fit_packet_parser():
-    # The type-2 payload decodes to its 12 words; a short one is an error
-    words = [0x0201_0007, 0, 12, 3] + [0x3F80_0000 + k for k in range(7)] + [123456]
-    payload = struct.pack(">IBBHII", ts.MAGIC, ts.TYPE_FIT, 1, 9, 2, 500) + struct.pack(">12I", *words)
+    # The type-2 payload of version 2 decodes to its 13 words; the 12-word
+    # payload of release 1.0 and a longer one are errors
+    words = [0x0201_0007, 0, 12, 3] + [0x3F80_0000 + k for k in range(7)] + [123456, 0xBE80_0000]
+    payload = struct.pack(">IBBHII", ts.MAGIC, ts.TYPE_FIT, 2, 9, 2, 500) + struct.pack(">13I", *words)
+    assert len(payload) == 68
     parsed = ts.parse_payload(payload)
-    assert parsed["kind"] == ts.TYPE_FIT and parsed["words"] == words and "error" not in parsed
+    assert parsed["kind"] == ts.TYPE_FIT and parsed["version"] == 2
+    assert parsed["words"] == words and "error" not in parsed
     assert "error" in ts.parse_payload(payload[:-4])
+    assert "error" in ts.parse_payload(payload + bytes(4))
+
+
+def test_packet_versions_by_type():
+    # The stream check takes version 1 for spectrum and status packets and
+    # version 2 for fit packets, and reports one version for all types
+    def packet(kind, version, sequence, body):
+        payload = struct.pack(">IBBHII", ts.MAGIC, kind, version, sequence, 0, 1 << 30) + body
+        mac_src, mac_dst, ip_src, ip_dst, port_src, port_dst = ts.default_addresses(0)
+        return dict(time=1000 * (sequence + 1), phy_reset=0, mac_src=mac_src, mac_dst=mac_dst, ip_src=ip_src,
+                    ip_dst=ip_dst, port_src=port_src, port_dst=port_dst, ttl=64, fragment=0,
+                    length=len(payload) + 42, payload=payload)
+
+    spectrum = struct.pack(">BBHIHHI", 0, 2, 0, 0, 2, 2, 0) + struct.pack(">2I", 5, 6) + bytes(1)
+    fit_body = struct.pack(">13I", *range(13))
+    status = struct.pack(">6I", *range(6))
+
+    def problems(versions):
+        packets = [packet(kind, version, number, body) for number, (kind, version, body) in
+                   enumerate(zip((ts.TYPE_SPECTRUM, ts.TYPE_FIT, ts.TYPE_STATUS), versions,
+                                 (spectrum, fit_body, status)))]
+        logged = SimpleNamespace(bad_frames=[], other_frames=[], packets=packets)
+        return [text for text in ts.StreamCheck(logged, []).run().problems if "version" in text]
+
+    assert problems((1, 2, 1)) == []
+    assert len(problems((1, 1, 1))) == 1
+    assert len(problems((2, 2, 2))) == 2

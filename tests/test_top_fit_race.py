@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import test_top as tt  # noqa: E402
 import test_unit_fit as unit  # noqa: E402
+import test_unit_fit_imbalance as imbalance  # noqa: E402
 import top_support as ts  # noqa: E402
 from model.channel import Channel, Plan, generate  # noqa: E402
 from model.fit_model import fit  # noqa: E402
@@ -42,7 +43,8 @@ LIMIT_US = 2_000
 def model_words(case):
     sweep = generate(CHANNEL, np.random.default_rng(case.rng.integers(1 << 30)), plan=PLAN)
     job = unit.Job("race", sweep, slot=SLOT, number=SWEEP_NUMBER)
-    return unit.expected_words(job, fit(sweep)) + [CYCLES]
+    model = fit(sweep)
+    return unit.expected_words(job, model) + [CYCLES, imbalance.imbalance_word(model)]
 
 
 def build_fit_race():
@@ -67,7 +69,7 @@ def build_fit_race():
             host.add("race", offset, phase, path, "race.%d.%d" % (offset, phase))
 
     host.mark("swept")
-    for word in range(12):
+    for word in range(ts.FIT_WORDS):
         host.read(FIT, FIT_RESULT + word, "after.result%d" % word)
     host.read(FIT, FIT_STATUS, "after.status")
     host.read(FIT, FIT_COUNT, "after.count")
@@ -108,13 +110,13 @@ def test_top_fit_race():
         for packet in inside:
             if packet["words"] != case.words:
                 cleared = sum(1 for have, want in zip(packet["words"], case.words) if have != want)
-                problems.append("%s: %d of 12 words differ, packet %s" % (
-                    label, cleared, " ".join("%08x" % word for word in packet["words"])))
+                problems.append("%s: %d of %d words differ, packet %s" % (
+                    label, cleared, ts.FIT_WORDS, " ".join("%08x" % word for word in packet["words"])))
         sent += len(inside)
     early = [packet for packet in packets if runs and packet["time"] < runs[0][1]]
     tt.expect(problems, not early, "%d fit result packets before the first trial" % len(early))
 
-    registers = [tt.read_value(result, "after.result%d" % word) for word in range(12)]
+    registers = [tt.read_value(result, "after.result%d" % word) for word in range(ts.FIT_WORDS)]
     tt.expect(problems, not any(registers),
               "FIT_RESULT after a fit reset: %s" % " ".join("%08x" % word for word in registers))
     tt.expect(problems, tt.read_value(result, "after.status") == 0,

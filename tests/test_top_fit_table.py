@@ -16,6 +16,7 @@ from top_support import DSP, SRAM, FIT, US  # noqa: E402
 FIT_CTRL, FITS_SKIPPED = 0x006, 0x008
 FIT_STATUS, FIT_COUNT, FIT_RESULT = 0x000, 0x001, 0x040
 FIT_ACTIVE, FIT_HELD = 1, 2
+NAN_WORD = 0x7FC00000
 
 
 @pytest.fixture(scope="module", autouse=True)
@@ -67,7 +68,7 @@ def build_fit_table():
     tt.finish(host, "b0")
 
     host.poll(FIT, FIT_STATUS, FIT_ACTIVE | FIT_HELD, FIT_HELD, 1000, "fit.done")
-    for word in range(12):
+    for word in range(ts.FIT_WORDS):
         host.read(FIT, FIT_RESULT + word, "fit.result%d" % word)
     host.read(FIT, FIT_COUNT, "fit.count")
     host.packets(tt.packets_of(FIRST_COUNT) + 1, 300, "fit.sent")
@@ -96,7 +97,7 @@ def test_top_fit_table():
     tt.expect(problems, not bad, "%d X points of the second sweep without the bad flag" % len(bad))
 
     packets = [parsed for parsed in stream.parsed if parsed.get("kind") == ts.TYPE_FIT]
-    registers = [tt.read_value(result, "fit.result%d" % word) for word in range(12)]
+    registers = [tt.read_value(result, "fit.result%d" % word) for word in range(ts.FIT_WORDS)]
     tt.expect(problems, len(packets) == 1, "%d fit result packets, expected 1" % len(packets))
     if packets:
         words = packets[0]["words"]
@@ -106,6 +107,8 @@ def test_top_fit_table():
         tt.expect(problems, words[2] == SECOND_COUNT and words[3] == 0,
                   "fit packet: %d points excluded and %d with overflow, expected %d and 0"
                   % (words[2], words[3], SECOND_COUNT))
+        tt.expect(problems, words[12] == NAN_WORD, "fit packet: imbalance %08x in an invalid result, expected %08x"
+                  % (words[12], NAN_WORD))
         tt.expect(problems, words == registers, "packet words differ from FIT_RESULT")
         summary.append("fit packet: slot %d sweep %d (first sweep %s), valid %d, reason %02x, %d excluded"
                        % (slot, sweep, first[0] if first else "-", (words[0] >> 16) & 1, words[1] & 0xFF,

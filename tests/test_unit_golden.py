@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rtlsim  # noqa: E402
 
 ROOT = rtlsim.ROOT
+GOLDEN_ID = 0x4F434D01
 
 
 def test_golden_image_registers_and_flash():
@@ -25,3 +26,7 @@ def test_golden_image_registers_and_flash():
     print("golden: %s" % " ".join("%s=%s" % item for item in done.items()))
     assert int(done["errors"]) == 0
     assert int(done["checks"]) >= 50
+
+    # The golden image keeps the version byte of release 1.0, so the host
+    # can tell it from the production image (0x4F434D02)
+    assert done["id"] == "%08x" % GOLDEN_ID, "golden ID register reads %s, expected %08x" % (done["id"], GOLDEN_ID)

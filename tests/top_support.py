@@ -62,6 +62,9 @@ SEQ_X_BAD, SEQ_Y_BAD, SEQ_X_OVF, SEQ_Y_OVF, SEQ_X_READY, SEQ_Y_READY = (1 << b f
 
 MAGIC = 0x4F434D31
 TYPE_SPECTRUM, TYPE_FIT, TYPE_STATUS = 1, 2, 3
+VERSIONS = {TYPE_SPECTRUM: 1, TYPE_FIT: 2, TYPE_STATUS: 1}
+FIT_WORDS = 13
+FIT_PAYLOAD = 16 + 4 * FIT_WORDS
 
 # A capture restart takes about 210 us from a clean clock
 READY_TIMEOUT_US = 600
@@ -976,10 +979,10 @@ def parse_payload(payload):
     elif kind == TYPE_STATUS and len(payload) >= 40:
         packet["status"] = struct.unpack(">6I", payload[16:40])
     elif kind == TYPE_FIT:
-        if len(payload) != 64:
+        if len(payload) != FIT_PAYLOAD:
             packet["error"] = "fit result payload of %d bytes" % len(payload)
             return packet
-        packet["words"] = list(struct.unpack(">12I", payload[16:64]))
+        packet["words"] = list(struct.unpack(">%dI" % FIT_WORDS, payload[16:FIT_PAYLOAD]))
     return packet
 
 
@@ -1024,8 +1027,9 @@ class StreamCheck:
                     packet["port_src"], packet["port_dst"]))
             if packet["ttl"] == 0:
                 self.problems.append("%s: TTL 0" % where)
-            if parsed["magic"] != MAGIC or parsed["version"] != 1:
-                self.problems.append("%s: magic %08x version %d" % (where, parsed["magic"], parsed["version"]))
+            if parsed["magic"] != MAGIC or parsed["version"] != VERSIONS.get(parsed["kind"]):
+                self.problems.append("%s: magic %08x, type %d with version %d" % (
+                    where, parsed["magic"], parsed["kind"], parsed["version"]))
             if parsed["kind"] != TYPE_SPECTRUM:
                 continue
             if not 1 <= parsed["points"] <= 256:

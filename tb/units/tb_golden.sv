@@ -106,6 +106,7 @@ module tb_golden;
     // ------------------------------------------------------------------------
 
     logic [31:0] value;
+    logic [31:0] identity = '0;
 
     initial begin
         for (int address = 24'hC0_0000; address < 24'hC0_1000; address++)
@@ -120,6 +121,7 @@ module tb_golden;
 
         // ctl block
         access(1'b0, CTL, 12'h000, 32'h0, DONE, value);
+        identity = value;
         expect_value("ID", value, 32'h4F43_4D01);
         access(1'b0, CTL, 12'h001, 32'h0, DONE, value);
         expect_value("IMAGE", value, 1);
@@ -163,7 +165,7 @@ module tb_golden;
         expect_value("erases after the refusals", u_flash.erases, 1);
         expect_value("flash timing errors", u_flash.timing_errors, 0);
 
-        $display("tb: done errors=%0d checks=%0d frames=%0d", errors, checks, frames);
+        $display("tb: done errors=%0d checks=%0d frames=%0d id=%08h", errors, checks, frames, identity);
         $finish;
     end
 

@@ -917,8 +917,10 @@ Several requests can reach one register, buffer or port in the same cycle
 or while an earlier one is still in progress. This section gives the
 outcome wherever that happens, and says where the order is free. The host
 port serves one frame at a time, so two host accesses never meet. Each
-table names the test that shows the outcome. An entry marked as read from
-the RTL has no test that places the two requests together.
+table names the test that shows the outcome. Where the top-level
+testbench cannot place two events in one cycle, the test drives the unit
+that decides the outcome (``tests/test_unit_meetings.py``) and places one
+event at every cycle offset around the other.
 
 6.1  SRAM Port
 --------------
@@ -961,8 +963,10 @@ following table.
 Each slot holds a completed sweep or not, and is being written, streamed
 or fitted. The sram domain decides every stream start, fit start and
 completion against this state on one sram_clk edge, and the sequencer
-reads the busy bits when it checks a step command. The outcomes are given
-in the following table.
+reads the busy bits when it checks a step command. The fit unit takes a
+completion one sram_clk cycle after the slot state does. The outcomes
+are given in the following table, where the completion cycle is the
+sram_clk cycle in which the last word of the sweep is written.
 
 .. list-table::
    :header-rows: 1
@@ -988,9 +992,15 @@ in the following table.
    * - ``STREAM_REQ`` while a stream is active
      - Refused. The active stream goes on.
      - ``test_top_contention.py::test_top_sweep_meetings``
-   * - ``STREAM_REQ`` in the cycle of a completion that starts a stream
+   * - ``STREAM_REQ`` of another slot in the completion cycle of a sweep
+       that starts a stream, or in a later cycle
      - Refused. The completed sweep is streamed.
-     - read from the RTL
+     - ``test_unit_meetings.py::test_stream_request_against_completion``
+   * - ``STREAM_REQ`` of another slot in a cycle before such a
+       completion
+     - Accepted. The requested sweep is streamed, and the completion is
+       not streamed and is counted in ``SWEEPS_DROPPED``.
+     - ``test_unit_meetings.py::test_stream_request_against_completion``
    * - ``STREAM_REQ`` of a slot being fitted
      - Accepted. Stream and fit read the slot side by side.
      - ``test_top_contention.py::test_top_sweep_meetings``
@@ -1001,22 +1011,34 @@ in the following table.
    * - ``FIT_REQ`` while a fit is active
      - Refused. The active fit goes on.
      - ``test_top_fit.py::test_top_fit_auto_and_request``
-   * - ``FIT_REQ`` in the cycle of a completion that starts a fit
-       (``FIT_CTRL`` [0] set)
+   * - ``FIT_REQ`` of another slot in the cycle after the completion of a
+       sweep that starts a fit (``FIT_CTRL`` [0] set), or later
      - Refused. The completed sweep is fitted.
-     - read from the RTL
+     - ``test_unit_meetings.py::test_fit_request_against_completion``
+   * - ``FIT_REQ`` of another slot in the completion cycle of such a sweep
+       or before it
+     - Accepted. The requested sweep is fitted, and the completed sweep is
+       counted in ``FITS_SKIPPED``.
+     - ``test_unit_meetings.py::test_fit_request_against_completion``
    * - Completion with ``FIT_CTRL`` [0] set while a fit is active
      - Not fitted. ``FITS_SKIPPED`` counts it.
-     - read from the RTL
+     - ``test_unit_meetings.py::test_completion_while_fitting``
    * - ``FIT_REQ`` in the sram_clk cycle after a completion of the same
        slot, ``FIT_CTRL`` [0] clear
      - Accepted. The fit reads the new sweep's table entry (sweep number,
        point and step counts).
      - ``test_top_fit_table.py``
+   * - ``FIT_REQ`` during the closing instructions of a fit, which compute
+       word 12, or in the cycles after its result
+     - Refused while the fitting bit is set. The bit clears within 60 ns
+       of the result, and a ``FIT_REQ`` from then on starts the next fit.
+       The result is not affected.
+     - ``test_unit_meetings.py::test_fit_request_at_fit_end``
 
 A sweep cut by a dsp reset leaves its slot marked as being written until a
 sweep completes there, so ``STREAM_REQ`` and ``FIT_REQ`` of that slot are
-refused until then (read from the RTL).
+refused until then. Requests of other slots are not affected
+(``test_unit_meetings.py::test_sweep_cut_by_dsp_reset``).
 
 6.3  Sweep Sequencer
 --------------------
@@ -1051,9 +1073,14 @@ starts. The outcomes are given in the following table.
        restart.
      - ``test_top.py::test_top_clock_stop_x``
    * - Lane trim written while a step is active
-     - Accepted and read back at once. A capture takes the trims at the
-       start of its next restart.
-     - read from the RTL
+     - Accepted and read back at once. The running capture keeps its
+       taps, and the step completes without a restart.
+     - ``test_top_meetings.py::test_top_trims_in_step``
+   * - Lane trim written during a capture restart
+     - The restart takes the trims of the dsp_clk cycle in which it finds
+       the clock stable. A trim written a cycle later waits for the next
+       restart.
+     - ``test_unit_meetings.py::test_lane_trims_against_restarts``
 
 A step takes the sweep's point range from its own index and count, while
 the stream and the fit divide the sweep by the count of its last step.
@@ -1081,8 +1108,9 @@ table.
      - ``test_top_contention.py::test_top_flag_event_against_clear``
    * - ``LOCK_CLEAR`` in the cycle of a lock loss, or while the PLL is
        still unlocked
-     - The flag stays set.
-     - read from the RTL
+     - The flag stays set. A clear taken after the last unlocked cycle
+       clears it.
+     - ``test_unit_meetings.py::test_lock_clear_against_lock_loss``
    * - ``SEQ_CLEAR`` [1] in the cycle in which a step completes
      - Step done stays set.
      - ``test_top_contention.py::test_top_flag_event_against_clear``
@@ -1120,19 +1148,24 @@ table.
        next one, and sent after the packets already in the frame
        buffers.
      - ``test_top_contention.py::test_top_sweep_meetings``
-   * - Status packet and fit result waiting
+   * - Status packet and fit result waiting, in either order or in the
+       same cycle
      - Status packet first, then the fit result, then the next spectrum
        packet.
-     - read from the RTL
+     - ``test_unit_meetings.py::test_status_packet_and_fit_result_waiting``
    * - Fit result arriving while the previous one waits
      - Replaces it. Only the newer result is sent.
-     - read from the RTL
+     - ``test_unit_meetings.py::test_fit_result_against_waiting_result``
+   * - Fit result arriving as the packet of the previous one starts
+     - Waits until that packet is written and is sent after it. Each
+       packet carries the words of one result.
+     - ``test_unit_meetings.py::test_fit_result_against_waiting_result``
    * - ``TX_CTRL`` [0] cleared while packets wait
      - Packets already written wait in the frame buffers and are sent
        when the bit is set again. The stream is held. Replies are still
        sent.
-     - ``test_top.py::test_top_stalls`` (packets and stream), replies
-       read from the RTL
+     - ``test_top.py::test_top_stalls``,
+       ``test_unit_meetings.py::test_reply_while_transmitter_off``
    * - Address or port register written during a stream
      - Applies from the next packet whose header is written. Up to two
        packets already written still carry the old values, and no packet
@@ -1206,7 +1239,8 @@ the following table.
 --------------
 
 A write of ``TIME_SEC`` is held until the next rollover of the time base.
-The outcomes are given in the following table.
+The outcomes are given in the following table, where the rollover edge is
+the eth_clk edge that starts the next second.
 
 .. list-table::
    :header-rows: 1
@@ -1217,11 +1251,15 @@ The outcomes are given in the following table.
      - Test
    * - Two ``TIME_SEC`` writes within one second
      - The later value is loaded at the next rollover.
-     - read from the RTL
-   * - ``TIME_SEC`` write in the eth_clk cycle of a rollover
+     - ``test_unit_meetings.py::test_time_sec_against_rollover``
+   * - ``TIME_SEC`` write taken on the edge before the rollover edge, on
+       the rollover edge or later in the second
      - The rollover counts on, and the value is loaded at the following
        rollover.
-     - read from the RTL
+     - ``test_unit_meetings.py::test_time_sec_against_rollover``
+   * - ``TIME_SEC`` write taken two or more edges before the rollover edge
+     - The value is loaded at that rollover.
+     - ``test_unit_meetings.py::test_time_sec_against_rollover``
 
 6.9  Soft Resets
 ----------------
@@ -1247,8 +1285,9 @@ following table.
        on.
      - ``test_top.py::test_top_reset_dsp``
    * - dsp reset in a fit
-     - The fit goes on.
-     - read from the RTL
+     - The fit goes on. The fit link resets only with the sram or the fit
+       domain, so the fitting bit stays set until the result.
+     - ``test_unit_meetings.py::test_dsp_reset_in_fit``
    * - sram reset in a step or a stream
      - The step ends as lost. The stream is cut, and earlier sweeps can
        no longer be requested.
@@ -1268,15 +1307,48 @@ following table.
        and the counters restart.
      - ``test_top_rx.py::test_top_rx_eth_reset``
    * - eth reset with a fit result or status packet waiting
-     - Lost.
-     - read from the RTL
+     - Lost. A result that arrives after the reset is sent as usual.
+     - ``test_unit_meetings.py::test_eth_reset_with_packets_waiting``
    * - fit reset in a fit
      - The fit is abandoned without a result, and the fitting bit clears.
      - ``test_top_fit.py::test_top_fit_reset``
+   * - fit reset during the closing instructions of a fit, up to the
+       cycle after its result strobe
+     - The fit is abandoned without a result. The result toggle does not
+       change, and ``FIT_RESULT`` (0x040 to 0x04C), ``FIT_STATUS`` and
+       ``FIT_COUNT`` read zero. The next fit of the same sweep gives the
+       same 13 words.
+     - ``test_unit_meetings.py::test_fit_reset_in_closing_instructions``
    * - fit reset against ``FIT_REQ`` or an automatic fit start
      - ``FIT_REQ`` is refused and a completion with ``FIT_CTRL`` [0] set is
-       counted in ``FITS_SKIPPED`` until the fit domain is ready again.
-     - read from the RTL
+       counted in ``FITS_SKIPPED`` until the fit domain is ready again,
+       within 2 us of the end of the reset.
+     - ``test_unit_meetings.py::test_fit_reset_against_requests``
    * - Any of these resets in a flash transfer
      - The transfer goes on.
      - ``test_top_flash.py::test_top_flash_resets``
+
+6.10  Fit Result Registers
+--------------------------
+
+``FIT_RESULT`` (0x040 to 0x04C) is read from the result words that the fit
+unit holds. The words are replaced on the fit_clk edge after the result
+strobe, the edge that takes the result. The outcome of a read on that edge
+is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Requests
+     - Outcome
+     - Test
+   * - ``FIT_RESULT`` + 12 (0x04C) read on the edge that takes a result,
+       or before it
+     - Returns word 12 of the earlier result, or zero before the first
+       result since a reset.
+     - ``test_unit_meetings.py::test_fit_result_read_in_update_cycle``
+   * - ``FIT_RESULT`` + 12 read after that edge
+     - Returns the new word 12, which is 0x7FC00000 for an invalid
+       result.
+     - ``test_unit_meetings.py::test_fit_result_read_in_update_cycle``

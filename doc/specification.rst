@@ -535,6 +535,18 @@ Fit reads         50.0             remainder of 100 M words/s, one read
                                    every two cycles at most
 ================  ===============  =============================================
 
+The stitcher figure is the budget of the write port and assumes a dump of
+both chains every 16 frames. That rate cannot occur, because every step
+discards ``SETTLE`` clean frames (4 to 255) before it accumulates 2^n
+frames (n at least 4), so a step lasts at least 4 + 16 = 20 frames of
+8.533 us. The writes therefore average at most
+
+    2 x 1,536 words / (20 x 8.533 us) = 3,072 / 170.7 us = 18.0 M words/s,
+
+which leaves 4.5 M words/s of the budget unused. The bus turnaround of
+section 5 of ``doc/sram_budget.rst`` and the writer check of
+``scripts/rate_report.py`` still use the budget of 22.5 M words/s.
+
 A write that follows a read costs one idle cycle of bus turnaround. A dump
 arrives as a burst of up to 1,536 words per chain and holds the SRAM ahead
 of the stream for up to 31 us. The stream FIFO holds 1,024 words, 40 us at

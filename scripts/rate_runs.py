@@ -23,6 +23,7 @@ import test_top as tt  # noqa: E402
 import test_top_fit as tf  # noqa: E402
 import test_unit_fit as unit  # noqa: E402
 import top_support as ts  # noqa: E402
+from model import fit_machine  # noqa: E402
 from model.channel import draw_channel, generate, sweep_plan  # noqa: E402
 from model.fit_model import fit  # noqa: E402
 from top_support import DSP, SRAM, ETH, FIT  # noqa: E402
@@ -157,33 +158,53 @@ def case_stream(folder):
     return case, dict(steps=2 * FULL_STEPS, frames_log2=SHORTEST_LOG2)
 
 
-def fitted_channel(case):
+def fitted_channel():
     # The evaluation draw of the fit-rate run, in a full slot of 21 steps
     # of 1,536 points
     rng = np.random.default_rng(np.random.SeedSequence(unit.EVALUATION_SEED + 4).spawn(1)[0])
     channel = draw_channel(rng)
     plan = sweep_plan(channel.symbol_rate, FULL_STEPS, COUNT)
-    synthetic = generate(channel, rng, plan=plan)
+    return plan, generate(channel, rng, plan=plan)
+
+
+def write_synthetic(folder, synthetic):
     words = unit.sweep_words(synthetic)
     lines = ["%05x %09x" % ((pol << 19) | (FITTED_SLOT << 15) | point, word)
              for pol in (0, 1) for point, word in enumerate(words[pol].tolist())]
-    case.folder.mkdir(parents=True, exist_ok=True)
-    (case.folder / "synthetic.txt").write_text("\n".join(lines) + "\n")
-    return plan, synthetic
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "synthetic.txt").write_text("\n".join(lines) + "\n")
 
 
-# About 248 us a step, so the steps outlast the 620 ms of the fit
-FIT_STEPS = 2600
+# The script cannot wait for the fit result between steps, so the step
+# count is set from the fit time by the program's issue delays. At the top
+# level the fit's reads wait behind the dumps and the stream, which made
+# the fit 3.8 % longer on 5f82841 (48,251,949 against 46,484,810 cycles).
+# The count allows 5 % for that and runs the steps, 247 us each on
+# 5f82841, 2 % past the fit.
+FIT_HZ          = 75e6
+STEP_SECONDS    = 247e-6
+TOP_LEVEL_WAITS = 1.05
+LOAD_MARGIN     = 1.02
+
+
+def fit_steps(synthetic):
+    cycles = fit_machine.Machine().run(synthetic.power, synthetic.flags, synthetic.start, synthetic.spacing,
+                                       synthetic.steps, synthetic.count).cycles
+    seconds = cycles * TOP_LEVEL_WAITS / FIT_HZ
+    return int(np.ceil(seconds * LOAD_MARGIN / STEP_SECONDS)), cycles
 
 
 def case_fit(folder):
     # A full slot is swept and replaced by a drawn channel, which is then
     # fitted while the chains run one-step sweeps into the other slots,
     # each streamed as it completes
-    case = new_case("fit", 304, 760_000, folder, SHORTEST_LOG2)
+    plan, synthetic = fitted_channel()
+    steps, cycles = fit_steps(synthetic)
+    limit = int(steps * STEP_SECONDS * 1e6) + 120_000
+    case = new_case("fit", 304, limit, folder, SHORTEST_LOG2)
     case.plusargs["SRAM_QUIET"] = 1
-    plan, synthetic = fitted_channel(case)
     case.synthetic = synthetic
+    write_synthetic(case.folder, synthetic)
     host = case.host
     sweep(host, FITTED_SLOT, "f")
     host.poll(SRAM, ts.SLOT_STATE, 0xFFFFFFFF, 0, 6000, "f.idle")
@@ -192,7 +213,7 @@ def case_fit(folder):
     host.mark("request")
     host.write(SRAM, tf.FIT_REQ, FITTED_SLOT, "request")
     host.read(SRAM, ts.SLOT_STATE, "request.state")
-    for index in range(FIT_STEPS):
+    for index in range(steps):
         tag = "c%d" % index
         host.step(0, index % FITTED_SLOT, True, tag)
         tt.finish(host, tag)
@@ -201,8 +222,8 @@ def case_fit(folder):
     tf.read_results(host, "request")
     host.read(SRAM, tf.FITS_SKIPPED, "skipped")
     closing_reads(host)
-    return case, dict(steps=FULL_STEPS + FIT_STEPS, frames_log2=SHORTEST_LOG2,
-                      fitted_points=plan.steps * plan.count)
+    return case, dict(steps=FULL_STEPS + steps, frames_log2=SHORTEST_LOG2,
+                      fitted_points=plan.steps * plan.count, fit_steps=steps, issue_cycles=cycles)
 
 
 CASES = {"chains": ("words", case_chains), "sram": ("lvds", case_sram),

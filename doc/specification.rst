@@ -1355,6 +1355,20 @@ Test                                               Covers                       
                                                    packet and registers against the model, step
                                                    refused while fitting, fit reset with a
                                                    first-cycle access
+``test_fit_imbalance.py``                          imbalance of the model at both ends of the      CI
+                                                   range, float32 steps, word 12 of the program,
+                                                   X and Y swapped caught
+``test_unit_fit_imbalance.py``                     word 12 in the bundle and ``FIT_RESULT``, an    CI
+                                                   invalid fit after a valid one, full-length fit
+                                                   time against its limit
+``test_fit_growth.py``                             fit unit counts and fit time against the        CI
+                                                   limits of section 8.5, bad netlists rejected
+``test_top_imbalance.py``                          13-word fit packets on an idle link, during a   CI
+                                                   spectrum packet and after an eth reset, ID and
+                                                   packet versions
+``test_unit_meetings.py``                          requests and events placed cycle by cycle at    CI
+                                                   unit level (interface section 6)
+``test_top_meetings.py``                           lane trims written during a step                CI
 ``test_top_fit_race.py``                           fit reset early and late in each eth_clk cycle  CI
                                                    from 8 before to 8 after the result toggle,
                                                    every packet whole, and a packet only when the
@@ -1411,6 +1425,8 @@ Test                                               Covers                       
                                                    domains, PHY control, flash commands, refusals
 ``test_hold_check.py``                             the hold check fires on a design built to       CI
                                                    violate hold
+``test_pnr_seeds.py``                              seed table of a full run, the release rule,     CI
+                                                   stopped seeds with router1 and router2 progress
 ``test_ooc_report.py``                             the out-of-context summary and its failure      CI
                                                    rules
 ``test_stage.py``                                  content-hash stages, kept failed stages         CI

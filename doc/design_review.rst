@@ -358,3 +358,72 @@ of every covering test.
        fix is an explicit bidirectional buffer with its output disabled
        at the top level.
      - none; found in the routed configuration of run 10
+
+Release 1.1
+===========
+
+The change of release 1.1, the power imbalance as fit result word 12, was
+reviewed before work on it by working cases through it in operation, at its
+limits and against the budgets. The faults found are given in the following
+table, with those found later while it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - P1
+     - On an idle link a fit result's toggle is seen in eth cycle t and the
+       fit packet may start in cycle t+1, while ``fit_held`` takes the new
+       words only on the edge that ends t+1. A record loaded at the start
+       decision sends fit N's time stamp with fit N-1's words, and the first
+       packet after an eth reset sends ``fit_held`` before any capture.
+     - serious
+     - The packetizer's record is loaded from ``fit_held`` after it has
+       taken the words, and ``fit_held`` stays the destination of the
+       bundle for the crossing check (interface 3.3).
+     - ``test_top_imbalance.py::test_top_imbalance_idle_link``,
+       ``::test_top_imbalance_during_spectrum_packet``,
+       ``::test_top_imbalance_eth_reset``,
+       ``test_unit_meetings.py::test_fit_result_against_waiting_result``
+   * - P2
+     - A valid fit with +0.31 dB is followed by a calibration sweep (reason
+       0x01). Word 12 still reads +0.31 dB beside valid = 0, because the NaN
+       substitution covers words 4 to 10 only.
+     - minor
+     - Word 12 of an invalid result is 0x7FC00000 in the model and the RTL
+       (specification 8.3).
+     - ``test_unit_fit_imbalance.py::test_word_12_valid_and_invalid``,
+       ``test_fit_imbalance.py::test_invalid_result_has_no_imbalance``
+   * - P3
+     - One packet version constant serves all three packet types. Raising it
+       for the fit packet makes a host of release 1.0 drop every spectrum
+       and status packet, though their layout is unchanged.
+     - minor
+     - The version is set per packet type, and only the fit packet's is
+       raised (interface 3).
+     - ``test_top_imbalance.py::test_top_imbalance_identity_and_versions``
+   * - P4
+     - The ID register is a constant of the register block that the golden
+       top also instantiates, so a rebuilt golden image would report the
+       production version, while units in the field keep the old golden
+       image because the flash bridge refuses writes to its region.
+     - minor
+     - The version byte is a parameter set by each top level, and the
+       golden image keeps its own (interface 2.2).
+     - ``test_top_imbalance.py::test_top_imbalance_identity_and_versions``,
+       ``test_unit_golden.py``
+   * - S18
+     - Interface section 6.2 stated that ``FIT_REQ`` in the completion cycle
+       of another slot is refused. Simulated at every offset from -4 to +4
+       cycles, it is accepted up to and including the completion cycle,
+       because the fit unit takes the completion one sram_clk cycle late,
+       and the completed sweep is counted in ``FITS_SKIPPED``.
+     - minor
+     - None in the RTL. The behaviour is consistent, and section 6.2 now
+       states it.
+     - ``test_unit_meetings.py::test_fit_request_against_completion``

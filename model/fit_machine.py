@@ -51,6 +51,10 @@ QUIET_NAN = 0x7FC00000
 TINY = F(np.finfo(np.float32).tiny)
 HUGE = F(np.finfo(np.float32).max)
 
+# Result words, and those that read NaN when the fit is invalid
+RESULT_WORDS = 13
+FLOAT_WORDS = (4, 5, 6, 7, 8, 9, 10, 12)
+
 CONSTANTS = {
     "ZERO": F(0.0), "NZERO": F(-0.0), "ONE": F(1.0), "NEG_ONE": F(-1.0),
     "HALF": F(0.5), "ONE_HALF": F(1.5), "TWO": F(2.0), "C16": F(fm.MIN_EDGE),
@@ -591,15 +595,18 @@ def program():
     asm.check(2, code("final", "ratio"))
 
     # log2 and results
-    asm.op("LGE", "t_exponent", "t_ratio")
-    asm.op("LGT", "t_fraction", "t_ratio")
-    asm.op("LGL", "t_low", "t_ratio")
-    asm.op("LGH", "t_high", "t_ratio")
-    asm.op("SUB", "t_high", "t_high", "t_low")
-    asm.op("MUL", "t_high", "t_fraction", "t_high")
-    asm.op("ADD", "t_low", "t_low", "t_high")
-    asm.op("ADD", "t_low", "t_exponent", "t_low")
-    asm.op("MUL", "osnr", "t_low", "DB_PER_OCTAVE")
+    def decibels(dst, ratio):
+        asm.op("LGE", "t_exponent", ratio)
+        asm.op("LGT", "t_fraction", ratio)
+        asm.op("LGL", "t_low", ratio)
+        asm.op("LGH", "t_high", ratio)
+        asm.op("SUB", "t_high", "t_high", "t_low")
+        asm.op("MUL", "t_high", "t_fraction", "t_high")
+        asm.op("ADD", "t_low", "t_low", "t_high")
+        asm.op("ADD", "t_low", "t_exponent", "t_low")
+        asm.op("MUL", dst, "t_low", "DB_PER_OCTAVE")
+
+    decibels("osnr", "t_ratio")
     asm.op("DIV", "roll_off", "width", "rate")
     asm.op("MUL", "power_x", "level_x", "rate")
     asm.op("MUL", "power_x", "power_x", "PER_BIN")
@@ -609,6 +616,11 @@ def program():
     for word, name in enumerate(("osnr", "rate", "roll_off", "centre", "power_x", "power_y",
                                  "noise_density"), start=4):
         asm.emit("OUT", a=name, imm=word)
+
+    # Power imbalance, X over Y
+    asm.op("DIV", "t_balance", "level_x", "level_y")
+    decibels("imbalance", "t_balance")
+    asm.emit("OUT", a="imbalance", imm=12)
     asm.emit("END")
     return asm.finish()
 
@@ -896,7 +908,7 @@ class Machine:
         self.registers = [F(0)] * REGISTERS
         self.predicates = [True] * 8
         self.special = {SPECIAL["START"]: F(start), SPECIAL["SPACING"]: F(spacing)}
-        words = [0] * 12
+        words = [0] * RESULT_WORDS
         step_value, position_value = point_values(steps, count)
         either = flags[0, :points] | flags[1, :points]
         keep = (either & fm.FLAG_BAD) == 0
@@ -954,7 +966,7 @@ class Machine:
         if reason == CALIBRATION:
             excluded = overflow = 0
         if not valid:
-            for word in range(4, 11):
+            for word in FLOAT_WORDS:
                 words[word] = QUIET_NAN
         cycles += FINISH_CYCLES
         words[0] = (slot & 0xF) << 24 | int(valid) << 16 | (sweep & 0xFFFF)

@@ -60,6 +60,7 @@ class FitResult:
     power_x: np.float32 = F(np.nan)         # point units
     power_y: np.float32 = F(np.nan)
     noise_density: np.float32 = F(np.nan)   # point units per MHz, both polarizations
+    imbalance: np.float32 = F(np.nan)       # dB, X over Y
     trace: list = field(default_factory=list, repr=False)
 
 
@@ -262,6 +263,12 @@ class _Fit:
         ratio = (level * rate) / (noise * REFERENCE_BANDWIDTH)
         osnr = F(log2_lookup(ratio)) * DB_PER_OCTAVE
         self.note("final ratio", (ratio, osnr))
+
+        # Power imbalance, X over Y
+        balance = levels[0] / levels[1]
+        imbalance = F(log2_lookup(balance)) * DB_PER_OCTAVE
+        self.note("final imbalance", (balance, imbalance))
+
         result = dict(
             osnr=osnr,
             symbol_rate=rate,
@@ -270,6 +277,7 @@ class _Fit:
             power_x=levels[0] * rate * PER_BIN,
             power_y=levels[1] * rate * PER_BIN,
             noise_density=noise * PER_BIN,
+            imbalance=imbalance,
         )
         self.note("final", tuple(result.values()))
         return result

@@ -50,7 +50,8 @@ def test_results_and_trace_are_float32():
     result = fit(generate(channel, np.random.default_rng(7)))
     assert result.valid, result.reason
 
-    fields = ("osnr", "symbol_rate", "roll_off", "offset", "power_x", "power_y", "noise_density")
+    fields = ("osnr", "symbol_rate", "roll_off", "offset", "power_x", "power_y", "noise_density",
+              "imbalance")
     for name in fields:
         assert type(getattr(result, name)) is np.float32, name
 

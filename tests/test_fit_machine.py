@@ -33,16 +33,19 @@ def model_words(result, slot, number):
              machine.reason_code(result.reason), result.excluded, result.overflow]
     for name in FLOAT_FIELDS:
         words.append(machine.bits(getattr(result, name)) if result.valid else machine.QUIET_NAN)
+    words.append(None)
+    words.append(machine.bits(result.imbalance) if result.valid else machine.QUIET_NAN)
     return words
 
 
 def differences(sweep, words=None, slot=5, number=321):
-    # Result words 0 to 10 of the program that differ from the model
+    # Result words 0 to 10 and 12 of the program that differ from the model
     program = machine.Machine(words)
     have = program.run(sweep.power, sweep.flags, sweep.start, sweep.spacing, sweep.steps,
                        sweep.count, slot, number).words
     want = model_words(fit(sweep), slot, number)
-    return [(index, hex(have[index]), hex(want[index])) for index in range(11) if have[index] != want[index]]
+    return [(index, hex(have[index]), hex(want[index])) for index in (*range(11), 12)
+            if have[index] != want[index]]
 
 
 # Program and ROMs

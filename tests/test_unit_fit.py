@@ -112,6 +112,11 @@ def expected_words(job, result):
     return words
 
 
+def expected_imbalance(result):
+    # word 12
+    return float_word(result.imbalance) if result.valid else NAN_WORD
+
+
 def ordered(word):
     # float32 words as integers in the order of their values
     value = int(word) & 0xFFFFFFFF
@@ -153,6 +158,12 @@ def compare(job, words, result):
                 misses.append(miss)
         elif words[index] != NAN_WORD:
             misses.append("%s %08x in an invalid result, expected %08x" % (name, words[index], NAN_WORD))
+    imbalance = expected_imbalance(result)
+    if len(words) < 13:
+        misses.append("no word 12 among %d words" % len(words))
+    elif words[12] != imbalance:
+        misses.append("imbalance %08x (%.9g), model %08x (%.9g), bit-exact required"
+                      % (words[12], word_float(words[12]), imbalance, word_float(imbalance)))
     return misses
 
 
@@ -188,7 +199,7 @@ def write_jobs(path, jobs):
                 float_word(job.sweep.spacing), job.idle, job.again, job.reset))
 
 
-RESULT_LINE = re.compile(r"^R (\d+) (\d+) (\d+) (\d+) (\d+)((?: [0-9a-f]{8}){12})$")
+RESULT_LINE = re.compile(r"^R (\d+) (\d+) (\d+) (\d+) (\d+)((?: [0-9a-f]{8}){13})$")
 EVENT_LINE = re.compile(r"^([IA]) (\d+) (\d+)$")
 
 # Port conditions: ready percentage, latency, return gaps and stalls

@@ -31,7 +31,7 @@ module ocm_fit (
     // result bundle to eth
     /* verilator lint_off PROCASSINIT */
     output logic         result_toggle = 1'b0,
-    output logic [383:0] result_words = '0
+    output logic [415:0] result_words = '0
     /* verilator lint_on PROCASSINIT */
 );
 
@@ -110,7 +110,7 @@ module ocm_fit (
 
     // Core
     logic         result_valid;
-    logic [383:0] core_words;
+    logic [415:0] core_words;
     logic [31:0]  core_cycles;
 
     ocm_fit_core u_core (
@@ -186,7 +186,7 @@ module ocm_fit (
                         if (reg_address == FIT_COUNT)  reg_read_data <= result_count;
                     end
                     8'h01, 8'h02: reg_read_data <= lo_word;
-                    8'h04: if (result_held && reg_address[3:0] < 4'd12)
+                    8'h04: if (result_held && reg_address[3:0] < 4'd13)
                         reg_read_data <= result_words[32*reg_address[3:0] +: 32];
                     default: ;
                 endcase

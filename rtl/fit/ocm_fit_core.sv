@@ -25,7 +25,7 @@ module ocm_fit_core (
 
     // result
     output logic         result_valid,
-    output logic [383:0] result_words,
+    output logic [415:0] result_words,
     output logic [31:0]  cycles
 );
 
@@ -315,7 +315,7 @@ module ocm_fit_core (
     );
 
     // Sequencer
-    logic [31:0] outputs [4:10];
+    logic [31:0] outputs [4:12];
     logic [7:0]  reason;
     logic [31:0] cycle_count;
 
@@ -408,7 +408,7 @@ module ocm_fit_core (
     end
 
     // Result
-    logic [31:0] words [12];
+    logic [31:0] words [13];
 
     always_comb begin
         words[0]  = {4'd0, slot, 7'd0, finish_valid, sweep};
@@ -417,6 +417,7 @@ module ocm_fit_core (
         words[3]  = reason == CALIBRATION ? 32'd0 : overflow;
         for (int index = 4; index <= 10; index++) words[index] = finish_valid ? outputs[index] : QUIET_NAN;
         words[11] = cycle_count + 32'd1;
+        words[12] = finish_valid ? outputs[12] : QUIET_NAN;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -427,7 +428,7 @@ module ocm_fit_core (
         end else begin
             result_valid <= state == FINISH;
             if (state == FINISH) begin
-                for (int index = 0; index < 12; index++) result_words[32*index +: 32] <= words[index];
+                for (int index = 0; index < 13; index++) result_words[32*index +: 32] <= words[index];
                 cycles <= cycle_count + 32'd1;
             end
         end

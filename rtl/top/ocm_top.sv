@@ -476,7 +476,7 @@ module ocm_top #(
     logic [46:0]  fit_job_data;
     logic [19:0]  fit_read_address;
     logic [35:0]  fit_data;
-    logic [383:0] fit_result_words;
+    logic [415:0] fit_result_words;
     logic [3:0]  sweep_done_slot;
     logic [37:0] stream_data;
 

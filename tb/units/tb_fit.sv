@@ -22,7 +22,7 @@ module tb_fit;
     logic         data_valid = 1'b0;
     logic [35:0]  data = '0;
     logic         result_valid;
-    logic [383:0] result_words;
+    logic [415:0] result_words;
     logic [31:0]  cycles;
 
     ocm_fit_core dut (
@@ -235,7 +235,7 @@ module tb_fit;
     logic         released = 1'b0;
     logic         held = 1'b0;
     logic         result_seen = 1'b0;
-    logic [383:0] held_words = '0;
+    logic [415:0] held_words = '0;
     integer       word;
 
     function automatic logic inside_job(input logic [19:0] address);
@@ -305,7 +305,7 @@ module tb_fit;
                     if (tail_index != head)
                         fail($sformatf("result with %0d reads outstanding", tail_index - head));
                     $fwrite(out_fd, "R %0d %0d %0d %0d %0d", job, start_cycle, cycle, cycles, reads_job);
-                    for (word = 0; word < 12; word = word + 1)
+                    for (word = 0; word < 13; word = word + 1)
                         $fwrite(out_fd, " %08h", result_words[32*word +: 32]);
                     $fwrite(out_fd, "\n");
                     results = results + 1;

@@ -23,7 +23,7 @@ module ocm_fit_core (
     input  logic         data_valid,
     input  logic [35:0]  data,
     output logic         result_valid,
-    output logic [383:0] result_words,
+    output logic [415:0] result_words,
     output logic [31:0]  cycles
 );
 
@@ -102,8 +102,8 @@ module ocm_fit_core (
                     read_valid   <= 1'b0;
                     result_valid <= 1'b1;
                     cycles       <= fault == CYCLES_OFF ? count + 32'd5 : count;
-                    result_words <= {count, {7{32'h7fc0_0000}}, 32'd0, 32'd0, 32'h0000_0002,
-                                     {4'd0, slot, 8'd0, 16'(sweep)}};
+                    result_words <= {32'h7fc0_0000, count, {7{32'h7fc0_0000}}, 32'd0, 32'd0,
+                                     32'h0000_0002, {4'd0, slot, 8'd0, 16'(sweep)}};
                     after        <= 8'd1;
                 end
             end

@@ -973,6 +973,11 @@ with the exceptions below.
 * The cycle count (word 11) is not part of the model.
 * An invalid result carries 0x7FC00000 in words 4 to 10 and 12, in the
   model's words as in the unit's, whatever the previous fit left.
+* The imbalance has no exception of its own. Points are zero or at least
+  2^-16, so a positive closing level is at least about 2^-55 and the ratio
+  of the two lies within 2^+-92, a positive normal number. Outside that
+  range the model's log2 raises an error, while the program would report
+  the lookup of the flushed or infinite ratio (-382.3 or +385.3 dB).
 
 ``tests/test_fit_machine.py`` runs the program in ``model/fit_machine.py``
 against the model on the evaluation channels and on invalid sweeps.

@@ -24,7 +24,7 @@ removes.
 
 ## 2  Runs
 
-Both runs used commit COMMIT and the model in float32.
+Both runs used the model of commit 5c04362 in float32.
 
 ```
 python3 scripts/fit_eval.py --seed 500500

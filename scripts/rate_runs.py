@@ -294,7 +294,7 @@ def model_checks(name, case, done):
         problems += ts.check_sweeps(result, stream, expected, expectations=expectations)
         return problems, summary
     if name == "fit":
-        registers = spi_reads(case.folder / "log.txt", ["request.result%d" % word for word in range(12)])
+        registers = spi_reads(case.folder / "log.txt", ["request.result%d" % word for word in range(ts.FIT_WORDS)])
         numbers = [packet["sweep"] for packet in rate_report.spectrum_packets(case.folder / "packets.txt")
                    if packet["slot"] == FITTED_SLOT]
         number = numbers[-1] if numbers else 0

@@ -28,12 +28,15 @@ run of stable taps ends at an unstable tap, and also where the word changes
 between two stable taps, because neighbouring eyes carry opposite words. A
 run is whole when it neither starts at tap 0 nor lasts to tap 127, and cut
 otherwise. The longest whole run is taken as the eye when it holds at least
-36 taps, and otherwise the longest run of either kind. The centre of that
-run, start plus (length - 1) / 2 rounded down, is applied to the frame lane
-and, with the lane's ``X_TRIM`` or ``Y_TRIM`` value, to each data lane. If
-the run holds fewer than 36 taps, training fails. A failed training is a
-capture fault, so the step is flagged and the capture restarts. Training
-runs after a dsp reset and after every capture fault, and at no other time.
+36 taps, and otherwise the longest run of either kind. The sample point is
+the centre of that run, start plus (length - 1) / 2 rounded down. When the
+scan holds no whole run at all, a cut run of fewer than 45 taps is sampled
+22 taps from the edge the scan saw instead (the edge rule of section 1.3).
+The sample point is applied to the frame lane and, with the lane's
+``X_TRIM`` or ``Y_TRIM`` value, to each data lane. If the run holds fewer
+than 36 taps, training fails. A failed training is a capture fault, so the
+step is flagged and the capture restarts. Training runs after a dsp reset
+and after every capture fault, and at no other time.
 
 1.2  Figures
 ------------
@@ -75,9 +78,28 @@ largest step. At a smaller step there is a range of phases, UI + w - R
 wide, at which every eye is cut by tap 0 or tap 127. It is 0.64 ns at
 20 ps, 31 % of the unit interval, and 8 ps at 25 ps. Training then falls
 back on the longest run. That run is shortest when the two cut runs are
-equal, L = (R + w - UI) / 2, and its centre lies L / 2 from the one edge
-that the scan saw. At the smallest step L is 0.78 ns, so the centre is
-0.39 ns from the nearer edge. This phase sets the worst case.
+equal, L = (R + w - UI) / 2, which is 0.78 ns at the smallest step. In
+release 1.0 such a run was sampled at its centre, L / 2 = 0.39 ns from the
+one edge that the scan saw, and this phase set the worst case.
+
+The edge rule uses instead the width that such an eye must have. An eye of
+width w_e leaves no whole run only when R < UI + w_e, so it holds more
+than 127 - UI / tSTEP taps, and because w_e >= w it also holds at least
+w / tSTEP taps. The larger of the two bounds is smallest where they are
+equal, at tSTEP = (UI + w) / 127 = 25.06 ps. An eye seen only as cut runs
+therefore holds at least 127 w / (UI + w) = 43.9 taps at any step from 20
+to 30 ps, and training places the sample point 22 taps, half of that, from
+the seen edge. The first stable tap lies at or inside the true edge, so
+the quantization and a tap lost at the seen end move the point further in,
+never out. The near edge is thus at least 22 tSTEP away, 0.44 ns at 20 ps.
+The far edge takes the quantization and the lost tap instead, and the
+finer sweep of section 1.5 finds it at least 0.515 ns away (at 24.5 ps).
+A cut run of 45 taps or more keeps its centre, which then lies at least
+22 taps from the seen edge.
+
+The bound holds only when the scan saw no whole run. A whole run shows an
+eye narrow enough to fit the scan, even when it is too short to be taken,
+so a cut run beside it is centred as in release 1.0.
 
 With eyes of equal width the longest run is the whole eye in any case.
 With eyes of unequal width, for example from duty-cycle error, a cut run
@@ -100,7 +122,10 @@ good eye at 30 ps. A run of 36 taps spans 35 steps, so the narrowest eye
 accepted is 0.70 ns at 20 ps, 0.88 ns at 25 ps and 1.05 ns at 30 ps, and
 the minimum enforces the assumed eye at the largest step only. The cut
 run of the worst phase holds at least 38 taps at 20 ps and 43 at 25 ps, so
-the minimum does not fail it.
+the minimum does not fail it. Note that an eye under 38 taps whose run
+loses a tap at each end can fall below the minimum. A 1.10 ns eye is that
+narrow at steps above 28.9 ps, where training can then fail at some phases
+and the capture restarts.
 
 The centre is quantized to one tap, and the stable run can be one tap
 shorter at each end, so the frame lane is placed within one tSTEP of the
@@ -130,7 +155,10 @@ delivers wrong bits without a fault.
 
 The margin of each lane at the worst phase and the three step values is
 given in the following table in ns. The margin is the distance from the
-sample point to the nearer edge of the lane's eye.
+sample point to the nearer edge of the lane's eye. The whole eye and cut
+run rows are given before quantization. The frame lane row takes the
+smaller of them after quantization, which costs a centred point one tSTEP
+and a point placed by the edge rule one tSTEP on its far side only.
 
 =====================================  ========  ========  ========
 Item                                   20 ps     25 ps     30 ps
@@ -138,26 +166,40 @@ Item                                   20 ps     25 ps     30 ps
 scan range R                           2.540     3.175     3.810
 phases without a whole eye             31 %      0.4 %     none
 narrowest eye accepted, 36 taps        0.70      0.88      1.05
-centre to nearer edge                  0.389     0.548     0.550
-frame lane after training              0.369     0.523     0.520
-data lane after training, zero trims   0.169     0.323     0.320
+whole eye, centre to nearer edge       0.550     0.550     0.550
+cut run, centre rule of release 1.0    0.389     0.548     none
+cut run, edge rule                     0.440     0.550     none
+frame lane after training              0.440     0.525     0.520
+data lane after training, zero trims   0.240     0.325     0.320
 drift, kDRIFT x R                      0.203     0.254     0.305
-frame lane after drift                 0.166     0.269     0.215
-data lane after drift, zero trims      -0.034    0.069     0.015
-data lane after drift, measured trims  0.156     0.256     0.200
+frame lane after drift                 0.237     0.271     0.215
+data lane after drift, zero trims      0.037     0.071     0.015
+data lane after drift, measured trims  0.227     0.258     0.200
 =====================================  ========  ========  ========
 
-With trims of zero the data lanes have no margin at the smallest step
-(-0.034 ns) and 15 ps at the largest, while the frame lane keeps at least
-0.17 ns. The run rules of section 1.3 do not move these figures, because
-the worst phase has no whole eye in the scan and its cut run passes the
-minimum. Trims set from a board measurement close the gap and leave the
-data lanes at least 0.156 ns, the frame lane's margin less half a tap.
-Without measured trims the data lanes meet the budget only with a
-data-valid window, a lane offset or a drift better than assumed. A scan
-that saw a whole eye at every phase would remove the cut-run case, but at
-20 ps it needs UI + w = 3.18 ns, or 160 taps, against the 128 of the
-DELAYF.
+With trims of zero the data lanes keep 37 ps at the smallest step and
+15 ps at the largest, where the drift over the longer tap range is
+largest, and the frame lane keeps at least 0.215 ns. The edge rule moves
+the worst phase at 20 ps from 0.389 to 0.440 ns, which turns the
+-0.034 ns of release 1.0 into 0.037 ns, so the 30 ps step now sets the
+smallest margin. That margin is thin. A data-valid window 30 ps narrower
+than assumed, or a kDRIFT of 8.4 % instead of 8 %, uses it up, so the
+trims should still be set from a board measurement. Measured trims leave
+the data lanes at least 0.200 ns, the frame lane's margin less half a
+tap.
+
+The sweep in ``tests/test_unit_capture.py`` checks these figures on the
+training rule itself. It trains on eyes of 1.10 to 1.60 ns at 96 phases of
+the bit and on steps of 20 to 30 ps in 0.5 ps, with runs up to one tap
+short at each end, and requires a positive data lane margin after drift
+with zero trims at every step. The frame lane keeps at least 0.441 ns at
+20 ps and 0.522 ns from 24 ps up, and the data lane at least 20.5 ps (at
+30 ps). The same sweep fails the centre rule of release 1.0, which leaves
+-21.0 ps at 20 ps. A finer sweep of 1,000 phases and eyes up to 1.80 ns,
+run once outside the tests, found 0.440 ns at 20 ps, 0.515 ns at 24.5 ps
+and a data lane margin of at least 17.7 ps. Eyes under 38 taps fail
+training at 29 ps and above when their runs lose a tap at each end, as
+section 1.3 notes.
 
 1.6  What the Fabric Must Guarantee
 -----------------------------------
@@ -175,16 +217,17 @@ the I/O bank                       logic, and the pinout keeps the lanes in
 edge clock, divider and gearboxes  ECLKSYNCB STOP around the CLKDIVF and
 in step                            IDDRX2F resets (specification, section
                                    4.1)
-sample point at the eye centre     training at every restart, whole eye
-                                   preferred, run ended at a word change,
-                                   frame word checked in every cycle
-                                   afterwards
+sample point at the eye centre,    training at every restart, whole eye
+or 22 taps from the seen edge of   preferred, edge rule when the scan
+an eye the scan cuts               holds no whole run, run ended at a word
+                                   change, frame word checked in every
+                                   cycle afterwards
 eye no narrower than w             36-tap minimum, which matches w at
                                    30 ps only. A narrower run fails
                                    training and restarts the capture.
 data lane offset from the frame    trim registers, set from board
-lane removed                       measurement, zero by default (-0.034 ns
-                                   at 20 ps with zero trims)
+lane removed                       measurement, zero by default (0.015 ns
+                                   at 30 ps with zero trims)
 drift within the remaining margin  not enforced
 =================================  ==========================================
 
@@ -606,8 +649,8 @@ figure rests on the assumed values of its section.
 ====================  ==================  ===================================
 Interface             Smallest margin     Limiting path
 ====================  ==================  ===================================
-ADC LVDS, each chain  -0.034 ns           data lane after drift, 20 ps taps,
-                                          trims zero (0.156 ns with measured
+ADC LVDS, each chain  0.015 ns            data lane after drift, 30 ps taps,
+                                          trims zero (0.200 ns with measured
                                           trims)
 RGMII transmit        -0.05 ns            TsetupT at the FPGA pins (+0.10 ns
                                           against TsetupR at the PHY)

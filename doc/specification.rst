@@ -367,13 +367,20 @@ Running          The FIFO write side leaves reset. The first word written
 Training scans the 128 DELAYF taps of the frame lane and observes each tap
 for 128 cycles. A tap is stable when the frame word holds ``1010`` or
 ``0101`` throughout. A run of stable taps ends at an unstable tap and where
-the word changes between two stable taps. The longest run that neither
-starts at tap 0 nor lasts to tap 127 is taken when it holds at least 36
-taps, and otherwise the longest run. Its centre is applied to the frame
-lane, and the same tap plus the lane's own trim register (clamped to 0 to
-127) to each data lane. A run of fewer than 36 taps fails the training.
-That is the fewest taps that the 1.10 ns eye of section 1.3 of External
-Interface Timing Budgets holds at the largest tap step of 30 ps. The word
+the word changes between two stable taps. A run is whole when it neither
+starts at tap 0 nor lasts to tap 127. The longest whole run is taken when
+it holds at least 36 taps, and otherwise the longest run. The sample point
+is the centre of the taken run, its start plus (length - 1) / 2 rounded
+down. When the scan holds no whole run and the taken run holds fewer than
+45 taps, the sample point is placed 22 taps from the edge the scan saw
+instead, at the start plus 22 for a run that lasts to tap 127 and at tap
+length - 23 for a run that starts at tap 0. An eye that leaves no whole run
+in the scan holds at least 43.9 taps at any step from 20 to 30 ps (section
+1.3 of External Interface Timing Budgets), and 22 taps is half of that. The
+sample point is applied to the frame lane, and the same tap plus the lane's
+own trim register (clamped to 0 to 127) to each data lane. A run of fewer
+than 36 taps fails the training. That is the fewest taps that the 1.10 ns
+eye of the same section holds at the largest tap step of 30 ps. The word
 offset (0 to 3 bits) at which the frame lane reads ``1010`` is then
 searched and verified for 64 cycles. The word is aligned in the fabric, and
 ALIGNWD of CLKDIVF is not used.

@@ -2,6 +2,7 @@
 # test_unit_capture.py  Capture RTL against the ADC board model
 # ============================================================================
 
+import math
 import os
 import sys
 
@@ -93,6 +94,48 @@ def check_ready(label, elapsed_ns):
 
 
 # ============================================================================
+# Training rule
+# ============================================================================
+
+MIN_EYE_TAPS = 36
+EDGE_OFFSET = 22
+
+
+def trained_tap(stable, words, edge_rule=True):
+    # Tap that training picks from a scan of 128 taps, None on a failed
+    # training; edge_rule False gives the centre rule of release 1.0
+    run_start = run_length = run_word = 0
+    best = whole = (0, 0)
+    for tap in range(128):
+        ended = run_length > 0 and (not stable[tap] or words[tap] != run_word)
+        if ended and run_start > 0 and run_length > whole[1]:
+            whole = (run_start, run_length)
+        if not stable[tap]:
+            run_length = 0
+        elif run_length == 0 or words[tap] != run_word:
+            run_start, run_length, run_word = tap, 1, words[tap]
+        else:
+            run_length += 1
+        if run_length > best[1]:
+            best = (run_start, run_length)
+    start, length = whole if whole[1] >= MIN_EYE_TAPS else best
+    if length < MIN_EYE_TAPS:
+        return None
+    if edge_rule and whole[1] == 0 and (length - 1) // 2 < EDGE_OFFSET:
+        if start == 0 and length < 128:
+            return length - 1 - EDGE_OFFSET
+        if start > 0 and start + length == 128:
+            return start + EDGE_OFFSET
+    return start + (length - 1) // 2
+
+
+def eye_taps(*ranges):
+    # Stable map of one word from inclusive tap ranges
+    stable = [any(low <= tap <= high for low, high in ranges) for tap in range(128)]
+    return stable, [0] * 128
+
+
+# ============================================================================
 # Cases
 # ============================================================================
 
@@ -106,13 +149,28 @@ def test_capture_training_from_skews(simulator):
 
 
 # Eyes against the ends of the tap range. A clock delay of 30 ps puts the
-# frame lane eyes at taps 8 to 78 and 91 to 127 (bit period 83.3 taps, 12
+# frame lane eyes at taps 8 to 78 and 91 to 161 (bit period 83.3 taps, 12
 # of them lost to setup and hold). Noise on the frame lane while its DELAYF
-# sits at taps 3 to 90 closes the first eye, so the centre of the 37 taps
-# from 91 is chosen, which a scan that skips tap 127 would place one tap
-# lower.
+# sits at taps 3 to 90 closes the first eye, so the 37 taps from 91 are cut
+# by tap 127 and sampled 22 taps above tap 91, 4 taps further from the seen
+# edge than their centre. A scan that skips tap 127 would end the run at
+# tap 126, which the edge rule does not count as cut, and centre it on 108.
 EDGE_EYE = dict(frame_skew=0, adc_clock_delay=30, noise_low=3, noise_high=90, tap_tolerance=0)
-EDGE_EYE_CENTRE = 91 + (37 - 1) // 2
+EDGE_EYE_TAP = trained_tap(*eye_taps((0, 2), (91, 127)))
+EDGE_EYE_CENTRE = trained_tap(*eye_taps((0, 2), (91, 127)), edge_rule=False)
+
+# A clock delay of 1,100 ps puts the eyes at taps -33 to 38 and 51 to 121.
+# Noise over taps 45 to 127 closes the second eye, so the 39 taps from tap
+# 0 are cut and sampled 22 taps below tap 38.
+FIRST_EYE = dict(frame_skew=0, adc_clock_delay=1100, noise_low=45, noise_high=127, tap_tolerance=0)
+FIRST_EYE_TAP = trained_tap(*eye_taps((0, 38)))
+FIRST_EYE_CENTRE = trained_tap(*eye_taps((0, 38)), edge_rule=False)
+
+# Noise over taps 3 to 44 leaves 34 taps of the first eye, too few to be
+# taken but enough to show an eye that fits the scan, so the 37 cut taps
+# from 91 keep their centre.
+SHORT_WHOLE_EYE = dict(frame_skew=0, adc_clock_delay=30, noise_low=3, noise_high=44, tap_tolerance=0)
+SHORT_WHOLE_EYE_TAP = trained_tap(*eye_taps((0, 2), (45, 78), (91, 127)))
 
 # A frame lane skew of 150 ps puts the eyes at taps 1 to 71 and 84 to 127.
 # Noise over taps 0 to 31 leaves a whole eye of 40 taps from tap 32 beside
@@ -121,11 +179,38 @@ CUT_EYE = dict(frame_skew=150, adc_clock_delay=0, noise_low=0, noise_high=31, ta
 CUT_EYE_CENTRE = 32 + (40 - 1) // 2
 
 
+def check_cut_run(done, tap, centre):
+    # The centre rule would have left fewer taps to the nearer edge of the
+    # true eye, which continues past the end of the scan
+    assert done["expected_tap"] == tap and done["centre_tap"] == centre
+    assert done["frame_tap"] == tap and done["tap_errors"] == 0
+    assert done["frame_margin"] == EDGE_OFFSET
+    assert done["centre_margin"] < done["frame_margin"], \
+        "centre rule tap %d keeps %d taps, edge rule tap %d keeps %d" \
+        % (centre, done["centre_margin"], tap, done["frame_margin"])
+    assert done["faults"] == 0 and done["fault_count"] == 0
+
+
 def test_capture_eye_at_last_tap(simulator):
+    assert EDGE_EYE_TAP == 91 + EDGE_OFFSET
     done = run_capture(simulator, "eye_last_tap", seed=11, compensate=True, words=4000, **EDGE_EYE)
     check_words(done, 4000, 1)
-    assert done["expected_tap"] == EDGE_EYE_CENTRE, "the eye is not placed against tap 127"
-    assert done["frame_tap"] == EDGE_EYE_CENTRE and done["tap_errors"] == 0
+    check_cut_run(done, EDGE_EYE_TAP, EDGE_EYE_CENTRE)
+
+
+def test_capture_eye_at_first_tap(simulator):
+    assert FIRST_EYE_TAP == 38 - EDGE_OFFSET
+    done = run_capture(simulator, "eye_first_tap", seed=16, compensate=True, words=4000, **FIRST_EYE)
+    check_words(done, 4000, 1)
+    check_cut_run(done, FIRST_EYE_TAP, FIRST_EYE_CENTRE)
+
+
+def test_capture_cut_run_beside_short_whole_run(simulator):
+    assert SHORT_WHOLE_EYE_TAP == EDGE_EYE_CENTRE
+    done = run_capture(simulator, "short_whole", seed=17, compensate=True, words=2000, **SHORT_WHOLE_EYE)
+    check_words(done, 2000, 1)
+    assert done["expected_tap"] == SHORT_WHOLE_EYE_TAP
+    assert done["frame_tap"] == SHORT_WHOLE_EYE_TAP and done["tap_errors"] == 0
     assert done["faults"] == 0 and done["fault_count"] == 0
 
 
@@ -270,3 +355,84 @@ def test_capture_supervisor_check_fires(simulator, fault):
     print(message)
     for report in reports:
         assert "tb: error supervisor at" in message and report in message, report
+
+
+# ============================================================================
+# Sample point margin over the budget's eyes
+# ============================================================================
+
+# Eyes of 1.10 to 1.60 ns at 96 phases of the bit, tap steps of 20 to 30 ps
+# and runs up to one tap short at each end. The data lane budget with zero
+# trims must close at every step, after the 0.20 ns lane offset and a drift
+# of 8 % of the tap range.
+BIT_PS = 1e6 / 480
+EYE_WIDTHS_PS = (1100.0, 1200.0, 1300.0, 1450.0, 1600.0)
+PHASES = 96
+TAP_LOSSES = (0.0, 0.5, 0.99)
+STEPS_PS = tuple(20.0 + 0.5 * index for index in range(21))
+LANE_OFFSET_PS = 200.0
+DRIFT = 0.08
+
+
+def bit_position(step, phase, tap):
+    delay = tap * step - phase
+    bit = math.floor(delay / BIT_PS)
+    return bit, delay - bit * BIT_PS
+
+
+def worst_margin(step, edge_rule):
+    # Smallest distance from the sample point to an edge of its true eye,
+    # and the eyes of the sweep that fail training
+    worst = None
+    failed = []
+    for width in EYE_WIDTHS_PS:
+        for index in range(PHASES):
+            phase = BIT_PS * index / PHASES
+            for loss in TAP_LOSSES:
+                stable, words = [], []
+                for tap in range(128):
+                    bit, position = bit_position(step, phase, tap)
+                    stable.append(loss * step < position < width - loss * step)
+                    words.append(bit & 1)
+                tap = trained_tap(stable, words, edge_rule)
+                if tap is None:
+                    failed.append(width)
+                    continue
+                position = bit_position(step, phase, tap)[1]
+                margin = min(position, width - position)
+                if worst is None or margin < worst[0]:
+                    worst = (margin, width, phase, loss)
+    return worst, failed
+
+
+def budget_problems(edge_rule):
+    problems = []
+    for step in STEPS_PS:
+        worst, failed = worst_margin(step, edge_rule)
+        drift = DRIFT * 127 * step
+        data = worst[0] - LANE_OFFSET_PS - drift
+        print("%4.1f ps taps: frame lane %.1f ps (eye %.0f ps, phase %.0f ps, %.2f tap lost), "
+              "data lane after drift %.1f ps, %d eyes fail training"
+              % (step, worst[0], worst[1], worst[2], worst[3], data, len(failed)))
+        if data < 0:
+            problems.append("%.1f ps taps: data lane after drift %.1f ps" % (step, data))
+
+        # An eye under 38 taps that loses a tap at each end can fall under
+        # the 36-tap minimum, which a 1.10 ns eye does above 28.9 ps
+        if any(width >= (MIN_EYE_TAPS + 2) * step for width in failed):
+            problems.append("%.1f ps taps: eyes of %s ps fail training" % (step, sorted(set(failed))))
+    return problems
+
+
+def test_sample_point_margin_budget():
+    problems = budget_problems(edge_rule=True)
+    assert not problems, "\n".join(problems)
+
+
+def test_sample_point_margin_centre_rule_fails():
+    # The centre rule of release 1.0 misses at the smallest steps, which
+    # shows that the sweep can fail
+    problems = budget_problems(edge_rule=False)
+    print("\n".join(problems))
+    assert problems and all("data lane after drift" in problem for problem in problems)
+

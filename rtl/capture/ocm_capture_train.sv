@@ -36,6 +36,13 @@ module ocm_capture_train (
     localparam int VERIFY_CYCLES  = 64;
     localparam int MIN_EYE_TAPS   = 36;
 
+    // A scan without a whole run comes from an eye of at least 43.9 taps,
+    // because an eye of 1.10 ns or more that holds fewer taps leaves a whole
+    // eye in the scan at any step from 20 to 30 ps. The longest run is then
+    // sampled 22 taps, half that eye, from the edge the scan saw, unless its
+    // own centre lies further in.
+    localparam int EDGE_OFFSET_TAPS = 22;
+
     typedef enum logic [3:0] {
         LOAD,
         SETTLE,
@@ -164,6 +171,9 @@ module ocm_capture_train (
     logic [6:0] whole_start;
     logic [7:0] whole_length;
     logic [6:0] half_width;
+    logic       edge_rule;
+    logic       from_start;
+    logic       from_end;
     logic [6:0] centre;
     logic [8:0] trim_sum [8];
 
@@ -177,6 +187,10 @@ module ocm_capture_train (
         if (sum[7]) return 7'd127;
         return sum[6:0];
     endfunction
+
+    // The edge rule needs a scan without any whole run, because a whole run
+    // under 36 taps shows an eye narrow enough to fit the scan
+    assign edge_rule = (whole_length == '0) && (best_length < 8'(2 * EDGE_OFFSET_TAPS + 1));
 
     // A stable tap whose word differs from the run's starts a new run,
     // because the eyes on both sides of a transition narrower than one tap
@@ -202,6 +216,8 @@ module ocm_capture_train (
             whole_start  <= '0;
             whole_length <= '0;
             half_width   <= '0;
+            from_start   <= 1'b0;
+            from_end     <= 1'b0;
             centre       <= '0;
             delay_load_n <= '0;
             servo_load   <= 1'b1;
@@ -290,19 +306,27 @@ module ocm_capture_train (
                     state <= CENTRE;
                 end
 
-                // Eye centre and lane taps, one adder per state for timing
+                // Sample point and lane taps, pipelined for timing
                 CENTRE: begin
                     if (best_length < 8'(MIN_EYE_TAPS)) begin
                         state <= FAILED;
                     end else begin
                         half_width <= 7'((best_length - 1'b1) >> 1);
+                        from_start <= edge_rule && (8'(best_start) + best_length == 8'd128);
+                        from_end   <= edge_rule && (best_start == '0);
                         state      <= MIDPOINT;
                     end
                 end
 
+                // Edge rule or run centre
                 MIDPOINT: begin
-                    centre <= best_start + half_width;
-                    state  <= TRIM;
+                    if (from_start)
+                        centre <= best_start + 7'(EDGE_OFFSET_TAPS);
+                    else if (from_end)
+                        centre <= 7'(best_length - 8'(EDGE_OFFSET_TAPS + 1));
+                    else
+                        centre <= best_start + half_width;
+                    state <= TRIM;
                 end
 
                 TRIM: begin

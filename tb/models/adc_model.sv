@@ -21,8 +21,10 @@ module adc_model #(
     // Time of the first clock edge. +<NAME>_start=<ps> overrides it.
     parameter int    START_PS    = 1000,
 
-    // Board delay of the clock pair beyond the lanes, 0 to 500 ps, which
+    // Board delay of the clock pair beyond the lanes, 0 to 1,500 ps, which
     // moves every eye to later taps. +<NAME>_clock_delay=<ps> overrides it.
+    // Delays over 500 ps place an eye across tap 0. They are refused with
+    // glitches, whose runt pulses are timed for delays up to 500 ps.
     parameter int    CLOCK_DELAY_PS = 0,
 
     // Lane skew against the clock, -150 to 150 ps, a positive skew is late.
@@ -74,7 +76,8 @@ module adc_model #(
     localparam int LANES        = 9;
     localparam int FRAME_LANE   = 8;
     localparam int MAX_SKEW_PS  = 150;
-    localparam int MAX_CLOCK_DELAY_PS = 500;
+    localparam int MAX_CLOCK_DELAY_PS = 1500;
+    localparam int GLITCH_DELAY_PS    = 500;
 
     // ------------------------------------------------------------------------
     // Settings
@@ -274,6 +277,7 @@ module adc_model #(
     int     draw;
     int     runt_start;
     int     runt_width;
+    bit     delay_reported = 1'b0;
 
     initial forever begin
         @(bit_edge);
@@ -290,6 +294,11 @@ module adc_model #(
         if (!glitching) begin
             dclk = clock_level;
         end else begin
+            if (clock_delay > GLITCH_DELAY_PS && !delay_reported) begin
+                $error("adc_model %m: glitches with a clock delay of %0d ps, over %0d ps",
+                       clock_delay, GLITCH_DELAY_PS);
+                delay_reported = 1'b1;
+            end
             draw = int'($urandom % 100);
             if (draw >= GLITCH_MISSING_PERCENT) dclk = clock_level;
             if (draw >= GLITCH_MISSING_PERCENT &&

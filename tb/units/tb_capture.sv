@@ -21,6 +21,7 @@ module tb_capture;
     localparam real    HOLD_PS        = 150.0;
     localparam real    TAP_PS         = 25.0;
     localparam int     MIN_EYE_TAPS   = 36;
+    localparam int     EDGE_OFFSET    = 22;
 
     // ------------------------------------------------------------------------
     // Device under test
@@ -556,6 +557,9 @@ module tb_capture;
     // ------------------------------------------------------------------------
 
     int     expected_tap;
+    int     centre_tap       = -1;
+    int     frame_margin     = -1;
+    int     centre_margin    = -1;
     int     ready_first_ns   = -1;
     int     ready_restart_ns = -1;
     int     fault_ns         = -1;
@@ -564,15 +568,40 @@ module tb_capture;
     int     faults_before;
     int     draw;
 
-    // Centre chosen by training, or -1 when training must fail. A stable
-    // tap reads the word of its bit, so the word alternates from one eye to
-    // the next and flips where the lane is inverted.
-    function automatic int expected_frame_tap();
-        real bit_ps, position;
-        int  bit_index, word, run_word;
+    // Frame lane at any tap, also beyond the DELAYF range. A stable tap
+    // reads the word of its bit, so the word alternates from one eye to the
+    // next and flips where the lane is inverted.
+    function automatic bit stable_at(input int tap);
+        real position;
+        position = real'(u_adc.skew[FRAME_LANE] - u_adc.clock_delay) + TAP_PS * real'(tap);
+        while (position < 0.0)             position = position + u_adc.half_ps;
+        while (position >= u_adc.half_ps)  position = position - u_adc.half_ps;
+        return position > HOLD_PS && position <= u_adc.half_ps - SETUP_PS &&
+               !(noise_low >= 0 && tap >= noise_low && tap <= noise_high);
+    endfunction
+
+    function automatic int word_at(input int tap);
+        real position;
+        int  bit_index;
+        position  = real'(u_adc.skew[FRAME_LANE] - u_adc.clock_delay) + TAP_PS * real'(tap);
+        bit_index = 0;
+        while (position < 0.0) begin
+            position  = position + u_adc.half_ps;
+            bit_index = bit_index - 1;
+        end
+        while (position >= u_adc.half_ps) begin
+            position  = position - u_adc.half_ps;
+            bit_index = bit_index + 1;
+        end
+        return (bit_index + int'(inverted_at(tap < 0 ? 0 : (tap > 127 ? 127 : tap)))) & 1;
+    endfunction
+
+    // Tap chosen by training, or -1 when training must fail. With
+    // edge_rule clear, a cut run is centred as in release 1.0.
+    function automatic int trained_tap(input bit edge_rule);
+        int  word, run_word;
         int  run_start, run_length, best_start, best_length, whole_start, whole_length;
         bit  stable;
-        bit_ps       = u_adc.half_ps;
         run_start    = 0;
         run_length   = 0;
         run_word     = 0;
@@ -581,19 +610,8 @@ module tb_capture;
         whole_start  = 0;
         whole_length = 0;
         for (int tap = 0; tap < 128; tap++) begin
-            position  = real'(u_adc.skew[FRAME_LANE] - u_adc.clock_delay) + TAP_PS * real'(tap);
-            bit_index = 0;
-            while (position < 0.0) begin
-                position  = position + bit_ps;
-                bit_index = bit_index - 1;
-            end
-            while (position >= bit_ps) begin
-                position  = position - bit_ps;
-                bit_index = bit_index + 1;
-            end
-            word   = (bit_index + int'(inverted_at(tap))) & 1;
-            stable = position > HOLD_PS && position <= bit_ps - SETUP_PS &&
-                     !(noise_low >= 0 && tap >= noise_low && tap <= noise_high);
+            word   = word_at(tap);
+            stable = stable_at(tap);
 
             // Whole eyes end before tap 127 and start after tap 0
             if (run_length > 0 && (!stable || word != run_word) && run_start > 0 &&
@@ -618,8 +636,26 @@ module tb_capture;
         end
 
         if (whole_length >= MIN_EYE_TAPS) return whole_start + (whole_length - 1) / 2;
-        if (best_length >= MIN_EYE_TAPS)  return best_start + (best_length - 1) / 2;
-        return -1;
+        if (best_length < MIN_EYE_TAPS)   return -1;
+        if (edge_rule && whole_length == 0 && (best_length - 1) / 2 < EDGE_OFFSET) begin
+            if (best_start == 0 && best_length < 128) return best_length - 1 - EDGE_OFFSET;
+            if (best_start > 0 && best_start + best_length == 128) return best_start + EDGE_OFFSET;
+        end
+        return best_start + (best_length - 1) / 2;
+    endfunction
+
+    // Stable taps of the same word on the nearer side of a tap, counted
+    // past the ends of the DELAYF range into the eye the scan could not see
+    function automatic int eye_margin(input int tap);
+        int below, above;
+        if (tap < 0 || !stable_at(tap)) return -1;
+        below = 0;
+        while (below < 200 && stable_at(tap - below - 1) && word_at(tap - below - 1) == word_at(tap))
+            below = below + 1;
+        above = 0;
+        while (above < 200 && stable_at(tap + above + 1) && word_at(tap + above + 1) == word_at(tap))
+            above = above + 1;
+        return below < above ? below : above;
     endfunction
 
     task automatic wait_ready(output int elapsed_ns);
@@ -641,13 +677,18 @@ module tb_capture;
 
     task automatic check_taps();
         int wanted;
-        expected_tap = expected_frame_tap();
+        expected_tap  = trained_tap(1'b1);
+        centre_tap    = trained_tap(1'b0);
+        frame_margin  = eye_margin(int'(frame_tap));
+        centre_margin = eye_margin(centre_tap);
+        $display("tb: note frame tap %0d with %0d taps to the nearer eye edge, centre rule tap %0d with %0d",
+                 frame_tap, frame_margin, centre_tap, centre_margin);
         if (expected_tap < 0) begin
             tap_errors = tap_errors + 1;
             $display("tb: error trained on frame tap %0d, but no eye of %0d taps is open", frame_tap, MIN_EYE_TAPS);
         end else if (int'(frame_tap) > expected_tap + tap_tolerance || int'(frame_tap) + tap_tolerance < expected_tap) begin
             tap_errors = tap_errors + 1;
-            $display("tb: error frame tap %0d, the eye centre of a %0d ps frame lane skew is tap %0d",
+            $display("tb: error frame tap %0d, training on a %0d ps frame lane skew picks tap %0d",
                      frame_tap, u_adc.skew[FRAME_LANE], expected_tap);
         end
         if (lane_tap[FRAME_LANE] != int'(frame_tap)) begin
@@ -696,11 +737,11 @@ module tb_capture;
             $display("tb: error %0d start words read, epoch count %0d", starts, epoch_count);
         if (overflows != 0)
             $display("tb: error FIFO write overflow seen in %0d cycles", overflows);
-        $display("tb: done words=%0d unchecked=%0d mismatches=%0d lane_errors=%0d lane_mask=%0d slip_offset=%0d rate_low=%0d rate_high=%0d starts=%0d epochs=%0d faults=%0d fault_count=%0d ready_first_ns=%0d ready_restart_ns=%0d fault_ns=%0d frame_tap=%0d expected_tap=%0d word_offset=%0d tap_errors=%0d clock_rate=%0d fill_max=%0d overflows=%0d",
+        $display("tb: done words=%0d unchecked=%0d mismatches=%0d lane_errors=%0d lane_mask=%0d slip_offset=%0d rate_low=%0d rate_high=%0d starts=%0d epochs=%0d faults=%0d fault_count=%0d ready_first_ns=%0d ready_restart_ns=%0d fault_ns=%0d frame_tap=%0d expected_tap=%0d centre_tap=%0d frame_margin=%0d centre_margin=%0d word_offset=%0d tap_errors=%0d clock_rate=%0d fill_max=%0d overflows=%0d",
                  words_checked, words_unchecked, mismatches, lane_total, lane_mask,
                  slip_lane >= 0 ? slip_offset(slip_lane) : 0, rate_low, rate_high, starts, epoch_count,
                  faults_seen, fault_count, ready_first_ns, ready_restart_ns, fault_ns, frame_tap,
-                 expected_tap, word_offset, tap_errors, clock_rate, fill_max, overflows);
+                 expected_tap, centre_tap, frame_margin, centre_margin, word_offset, tap_errors, clock_rate, fill_max, overflows);
         $finish;
     endtask
 

@@ -327,8 +327,10 @@ of every covering test.
      - serious
      - A word change ends a run, a run must reach 36 taps, and an eye the
        scan saw whole is preferred over a cut one (4.1). The data lanes
-       keep -0.034 ns at 20 ps taps with zero trims, which only measured
-       trims close (``doc/io_budgets.rst`` section 1).
+       kept -0.034 ns at 20 ps taps with zero trims. In release 1.1 a run
+       cut by an end of the scan, with no whole run seen, is sampled 22
+       taps from the edge the scan saw, and the smallest margin with zero
+       trims is +0.015 ns at 30 ps taps (``doc/io_budgets.rst`` section 1).
      - ``tests/test_unit_capture.py``
    * - S15
      - A dump holds the SRAM ahead of the stream for up to 31 us, while the

@@ -1214,18 +1214,16 @@ Row, side    Site        Use                                          Used
 ===========  ==========  ===========================================  ==========
 R10 left     MULT18X18D  Fit 4                                        4 of 28
 R10 right    MULT18X18D  Y image correction 6, Y power 4              10 of 24
-R34 left     MULT18X18D  X filter 4, X FFT 12, X image correction 6,  26 of 28
-                         X power 4
-R34 right    MULT18X18D  Y filter 8, Y FFT 12                         20 of 24
-R58 left     MULT18X18D  X filter 12, X FFT 16                        28 of 28
-R58 right    MULT18X18D  Y filter 8, Y FFT 16                         24 of 24
-R22 left     DP16KD      X FFT 6, X power 12, stitcher 5, fit 4,      28 of 28
-                         flash 1
-R22 right    DP16KD      Y image correction 4, Y power 12,            22 of 24
-                         stitcher 2, Ethernet 4
-R46 left     DP16KD      X filter 10, X FFT 2, X image correction 4   16 of 28
+R34 left     MULT18X18D  X FFT 18, X image correction 6, X power 4    28 of 28
+R34 right    MULT18X18D  Y filter 9, Y FFT 11                         20 of 24
+R58 left     MULT18X18D  X filter 16, X FFT 10                        26 of 28
+R58 right    MULT18X18D  Y filter 7, Y FFT 17                         24 of 24
+R22 left     DP16KD      X power 12, stitcher 3, fit 4, flash 1       20 of 28
+R22 right    DP16KD      Y image correction 4, Y power 12,            24 of 24
+                         stitcher 4, Ethernet 4
+R46 left     DP16KD      X filter 4, X FFT 6, X image correction 4    14 of 28
 R46 right    DP16KD      Y filter 10, Y FFT 6                         16 of 24
-R70 left     DP16KD      X capture 4, X FFT 8                         12 of 28
+R70 left     DP16KD      X capture 4, X filter 6, X FFT 10            20 of 28
 R70 right    DP16KD      Y capture 4, Y FFT 10                        14 of 24
 ===========  ==========  ===========================================  ==========
 
@@ -1278,7 +1276,8 @@ Test                                               Covers                       
                                                    at a word change, a narrow eye refused, a whole
                                                    eye chosen over a cut one
 ``test_unit_pfb.py``                               filter against the model, clean marks           CI
-``test_unit_fft.py``                               FFT against the model                           CI
+``test_unit_fft.py``                               FFT against the model, a frame whose only       CI
+                                                   saturation is the last -j turn
 ``test_unit_imgcorr.py``                           image correction against the model, widths      CI
 ``test_unit_power.py``                             per-chain counters, point window, float         CI
 ``test_unit_timebase.py``                          rollover, alignment, holdover, window edges     CI

@@ -89,10 +89,11 @@ def with_flush(rng, re, im, scale, tags):
             tuple(np.concatenate([t, e]) for t, e in zip(tags, extra_tags)))
 
 
-def run_case(binary, name, rng, re, im, scale, gap=0, spacing=0, noise=0, reset=None, seed=1):
+def run_case(binary, name, rng, re, im, scale, gap=0, spacing=0, noise=0, reset=None, seed=1, tags=None):
     frames = re.shape[0]
     scale = np.asarray(scale, np.int64)
-    tags = random_tags(rng, frames)
+    if tags is None:
+        tags = random_tags(rng, frames)
     re, im, scale, tags = with_flush(rng, re, im, scale, tags)
     clean, cal, ovf_in = tags
     total = re.shape[0]
@@ -177,6 +178,22 @@ def test_impulses():
     re, im = impulse_frames(rng, 12)
     scale = np.array([0, model.SCALE_ALL, 0x555, 0x2AA] * 3)
     run_case(simulator(), "impulses", rng, re, im, scale, gap=10, seed=7)
+
+
+def test_last_turn_saturation_alone():
+    # Lane samples 1 mod 4 at -512 add up exactly to -131072 at the last
+    # group, and every difference before it is zero. Only stage 10 halves
+    # (0x200), so the -j turn after stage 9 is the only saturation of the
+    # frame, and -511 stays clear.
+    rng = np.random.default_rng(209)
+    re = np.zeros((4, N), np.int64)
+    for frame, (offset, value) in enumerate([(2, -512), (2, -511), (3, -512), (3, -511)]):
+        re[frame, offset::8] = value
+    im = np.zeros_like(re)
+    no_tags = np.zeros(4, bool)
+    ovf = run_case(simulator(), "last_turn", rng, re, im, np.full(4, 0x200), gap=5, seed=9,
+                   tags=(no_tags, no_tags, no_tags))
+    assert list(ovf) == [True, False, True, False]
 
 
 def test_reset_mid_stream():

@@ -34,21 +34,20 @@ module ocm_fft_w8 #(
 
     // FULL applies W8^r to the difference half of a radix-2^3 block (bit
     // SHIFT+2 set, r in bits SHIFT+1:SHIFT). Otherwise only -j is applied,
-    // where both bits are set. Without FULL the -j turn is applied on
-    // arrival. FULL registers the pair on arrival, turns it in the next
-    // cycle and keeps it in a delay memory while the constant product is
-    // formed.
-    localparam int STAGES = FULL ? 7 : 1;
+    // where both bits are set. Both kinds register the pair on arrival and
+    // turn it in the next cycle. FULL then keeps it in a delay memory while
+    // the constant product is formed.
+    localparam int STAGES = FULL ? 7 : 2;
 
     localparam logic [1:0] PASS  = 2'd0;
     localparam logic [1:0] EIGHT = 2'd1;
     localparam logic [1:0] TURN  = 2'd2;
 
-    // Only +131072 can come out of a negation, and it saturates to 131071.
-    // It is detected on the operand itself so that no comparison follows the
-    // negation.
-    function automatic logic signed [17:0] negate(input logic signed [17:0] value);
-        return (value == -18'sd131072) ? 18'sd131071 : -value;
+    // Only -131072 overflows when negated, and it saturates to 131071. The
+    // caller passes a flag compared on the operand a cycle earlier, so no
+    // comparison follows the negation.
+    function automatic logic signed [17:0] negate(input logic signed [17:0] value, input logic minimum);
+        return minimum ? 18'sd131071 : -value;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -56,7 +55,7 @@ module ocm_fft_w8 #(
     // ------------------------------------------------------------------------
 
     // The mode of the next position is prepared a pair ahead, so that only
-    // in_first stands between the inputs and the -j turn.
+    // in_first stands before the mode register.
     function automatic logic [1:0] mode_at(input logic [9:0] where);
         if (FULL) return where[SHIFT+2] ? where[SHIFT +: 2] : PASS;
         else      return (where[SHIFT +: 2] == 2'b11) ? TURN : PASS;
@@ -84,6 +83,37 @@ module ocm_fft_w8 #(
     end
 
     // ------------------------------------------------------------------------
+    // Arrival register and -j turn
+    // ------------------------------------------------------------------------
+
+    // The pair is registered before the turn also without FULL. Comparing
+    // for -131072 in the same cycle as the frame overflow flag missed
+    // 167 MHz out of context, with the two placed 32 rows apart.
+    logic [1:0]  mode_1;
+    logic [71:0] pair_1;
+    logic [2:0]  control_1;
+    logic [1:0]  minimum_1;
+
+    always_ff @(posedge clk) begin
+        if (in_valid) begin
+            mode_1    <= mode;
+            pair_1    <= {in_b_im, in_b_re, in_a_im, in_a_re};
+            control_1 <= {in_ovf, in_last, in_first};
+            minimum_1 <= {in_b_re == -18'sd131072, in_a_re == -18'sd131072};
+        end
+    end
+
+    logic        turn_1;
+    logic        turn_event_1;
+    logic [71:0] pass_1;
+
+    assign turn_1       = mode_1 == TURN;
+    assign turn_event_1 = turn_1 && (|minimum_1);
+    assign pass_1       = turn_1 ? {negate(pair_1[53:36], minimum_1[1]), pair_1[71:54],
+                                    negate(pair_1[17:0], minimum_1[0]), pair_1[35:18]}
+                                 : pair_1;
+
+    // ------------------------------------------------------------------------
     // W8 rotation
     // ------------------------------------------------------------------------
 
@@ -108,15 +138,11 @@ module ocm_fft_w8 #(
             end
         end
 
-        // re + im and im - re, pair and markers registered
-        logic [1:0]         mode_1;
+        // re + im and im - re
         logic signed [18:0] sum_1        [2];
         logic signed [18:0] difference_1 [2];
         logic signed [17:0] lane_re      [2];
         logic signed [17:0] lane_im      [2];
-        logic [71:0]        pair_1;
-        logic [2:0]         control_1;
-        logic [1:0]         minimum_1;
 
         assign lane_re[0] = in_a_re;
         assign lane_im[0] = in_a_im;
@@ -125,10 +151,6 @@ module ocm_fft_w8 #(
 
         always_ff @(posedge clk) begin
             if (in_valid) begin
-                mode_1    <= mode;
-                pair_1    <= {in_b_im, in_b_re, in_a_im, in_a_re};
-                control_1 <= {in_ovf, in_last, in_first};
-                minimum_1 <= {in_b_re == -18'sd131072, in_a_re == -18'sd131072};
                 for (int lane = 0; lane < 2; lane++) begin
                     sum_1[lane]        <= 19'(lane_re[lane]) + 19'(lane_im[lane]);
                     difference_1[lane] <= 19'(lane_im[lane]) - 19'(lane_re[lane]);
@@ -136,22 +158,7 @@ module ocm_fft_w8 #(
             end
         end
 
-        // -j turn into the delay memory
-        // The saturation of the negated real parts uses the flags registered
-        // with the pair, so only the negation and a LUT lie before the
-        // memory write.
-        logic               turn_1;
-        logic               turn_event_1;
-        logic signed [17:0] a_negated_1;
-        logic signed [17:0] b_negated_1;
-        logic [71:0]        pass_1;
-
-        assign turn_1       = mode_1 == TURN;
-        assign turn_event_1 = turn_1 && (|minimum_1);
-        assign a_negated_1  = minimum_1[0] ? 18'sd131071 : -$signed(pair_1[17:0]);
-        assign b_negated_1  = minimum_1[1] ? 18'sd131071 : -$signed(pair_1[53:36]);
-        assign pass_1       = turn_1 ? {b_negated_1, pair_1[71:54], a_negated_1, pair_1[35:18]} : pair_1;
-
+        // Turned pair into the delay memory
         ocm_fft_pipe #(
             .WIDTH           (77),
             .STAGES          (STAGES - 2),
@@ -235,20 +242,18 @@ module ocm_fft_w8 #(
 
         assign product_event = |product_overflow;
     end else begin : g_turn
-        logic        turn;
-        logic        turn_event;
-        logic [71:0] pass;
+        logic valid_1;
 
-        assign turn       = mode == TURN;
-        assign turn_event = turn && (in_a_re == -18'sd131072 || in_b_re == -18'sd131072);
-        assign pass       = turn ? {negate(in_b_re), in_b_im, negate(in_a_re), in_a_im}
-                                 : {in_b_im, in_b_re, in_a_im, in_a_re};
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) valid_1 <= 1'b0;
+            else     valid_1 <= in_valid;
+        end
 
-        assign valid_last      = in_valid;
-        assign control_last    = {in_ovf, in_last, in_first};
+        assign valid_last      = valid_1;
+        assign control_last    = control_1;
         assign eight_last      = 1'b0;
-        assign turn_event_last = turn_event;
-        assign pass_last       = pass;
+        assign turn_event_last = turn_event_1;
+        assign pass_last       = pass_1;
         assign result          = '0;
         assign product_event   = 1'b0;
     end
@@ -284,7 +289,7 @@ module ocm_fft_w8 #(
                 frame_overflow <= so_far;
                 out_first      <= control_last[0];
                 out_last       <= control_last[1];
-                if (control_last[0]) out_tag <= FULL ? tag_hold : in_tag;
+                if (control_last[0]) out_tag <= tag_hold;
                 out_ovf        <= control_last[1] && (so_far || control_last[2]);
             end
         end

@@ -1344,7 +1344,8 @@ Test                                               Covers                       
                                                    at a word change, a narrow eye refused, a whole
                                                    eye chosen over a cut one
 ``test_unit_pfb.py``                               filter against the model, clean marks           CI
-``test_unit_fft.py``                               FFT against the model                           CI
+``test_unit_fft.py``                               FFT against the model, a frame whose only       CI
+                                                   saturation is the last -j turn
 ``test_unit_imgcorr.py``                           image correction against the model, widths      CI
 ``test_unit_power.py``                             per-chain counters, point window, float         CI
 ``test_unit_timebase.py``                          rollover, alignment, holdover, window edges     CI

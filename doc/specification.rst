@@ -1424,7 +1424,9 @@ Demonstrations).
 The gate-level check (``make gate``) simulates the synthesized netlist,
 written as Verilog from the flow's JSON (``ocm_top.v``), in Verilator, with
 a testbench that
-drives and watches the pins alone (``tb/gate/tb_gate.sv``). With both ADC
+drives and watches the pins alone (``tb/gate/tb_gate.sv``). It shares the
+board, log and pin-level script commands of the top-level testbench
+(``tb/top/tb_harness.svh``). With both ADC
 clocks stopped, a register is written and read back, and window
 coefficients 3,840 to 4,095, the gains of bins 1 to 48 and the step
 settings are written to both chains over SPI. The captures then train, one

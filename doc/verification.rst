@@ -157,7 +157,10 @@ Every top-level case has a limit of simulated time (``LIMIT_US``). The
 testbench stops a case whose script has not ended by then and reports it
 as unfinished, which fails the case. The simulator process is also given a
 CPU-time limit by the kernel (``RLIMIT_CPU``) of 120 s plus 1 s for every
-5 us of ``LIMIT_US``, and a case that reaches it fails. The cases run at 25
+5 us of ``LIMIT_US``, and a case that reaches it fails. The limit is set by
+the launcher that every simulation of the tests goes through
+(``run`` in ``tests/rtlsim.py``), which also parses the simulator output
+and registers the coverage data file of the run. The cases run at 25
 to 30 us of board time per CPU second with both ADCs running and at about
 63 us with both stopped, so the CPU-time limit is at least five times what a
 case needs. A simulation caught in a loop that takes no simulated time
@@ -180,6 +183,13 @@ Case               Run                                              Outcome
                    CPU-time limit 30 s
 =================  ===============================================  ==========
 
-The unit-level simulations (``tests/rtlsim.py``), the Verilator build of
-the top level and each test file under ``scripts/run_tests.py`` keep their
-wall-clock limits of 300 s, 900 s and 1,800 s.
+The same file runs the launcher on shell scripts that stand in for a
+simulator. A script that spins fails on a CPU-time limit of 2 s, and one
+that sleeps fails on the wall-clock bound, after 10 s with a CPU-time limit
+of 1 s and after 2 s without one. A clean script passes, and an error
+line, a stray line, a missing done line or a nonzero exit each fail.
+
+Unit-level simulations are launched without a CPU-time limit. They, the
+Verilator build of the top level and each test file under
+``scripts/run_tests.py`` keep their wall-clock limits of 300 s, 900 s and
+1,800 s.

@@ -67,7 +67,7 @@ def build(variant, folder):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O3", "--build-jobs", "1",
                "-MAKEFLAGS", "OPT_FAST=%s OPT_GLOBAL=%s" % (OPTIMIZE, OPTIMIZE),
                "--top-module", "tb_top", "-Mdir", str(folder / "obj"), "-o", "sim"]
-    command += [str(path) for path in sources(variant)]
+    command += ["-I%s" % ts.HARNESS.parent] + [str(path) for path in sources(variant)]
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (folder / "verilator.log").write_text(result.stdout + result.stderr)

@@ -8,7 +8,9 @@ import hashlib
 import itertools
 import os
 import re
+import resource
 import shutil
+import signal
 import subprocess
 import time
 from pathlib import Path
@@ -29,6 +31,7 @@ CELL_MODELS = ROOT / "tb" / "models" / "ecp5"
 
 BUILD_TIMEOUT = 900
 RUN_TIMEOUT = 300
+WALL_FACTOR = 10
 
 # Lines a simulator may print besides the testbench's own "tb:" lines
 SIMULATOR_LINES = [
@@ -125,7 +128,16 @@ def _build(name, command, files, binary, log_name):
     return binary
 
 
-def build_verilator(name, top, files):
+def include_options(includes):
+    # Include folders for the compile command; the included files themselves
+    # go into the build stamp
+    for path in includes:
+        if not Path(path).is_file():
+            pytest.fail("include file missing: %s" % path)
+    return ["-I%s" % folder for folder in sorted({str(Path(path).parent) for path in includes})]
+
+
+def build_verilator(name, top, files, includes=()):
     tool("verilator")
     folder = BUILD / name
     binary = folder / "obj" / "sim"
@@ -133,19 +145,19 @@ def build_verilator(name, top, files):
                "--top-module", top, "-Mdir", str(folder / "obj"), "-o", "sim"]
     if COVERAGE:
         command.insert(5, "--coverage-line")
-    command += [str(path) for path in files]
-    return _build(name, command, files, binary, "verilator.log")
+    command += include_options(includes) + [str(path) for path in files]
+    return _build(name, command, list(files) + list(includes), binary, "verilator.log")
 
 
-def build_icarus(name, top, files):
+def build_icarus(name, top, files, includes=()):
     tool("iverilog")
     tool("vvp")
     folder = BUILD / name
     folder.mkdir(parents=True, exist_ok=True)
     binary = folder / "sim.vvp"
     command = ["iverilog", "-g2012", "-o", str(binary), "-s", top]
-    command += [str(path) for path in files]
-    return _build(name, command, files, binary, "iverilog.log")
+    command += include_options(includes) + [str(path) for path in files]
+    return _build(name, command, list(files) + list(includes), binary, "iverilog.log")
 
 
 # ============================================================================
@@ -193,9 +205,10 @@ def coverage_file(binary):
     return data
 
 
-def run(binary, plusargs, timeout=RUN_TIMEOUT):
+def run(binary, plusargs, timeout=RUN_TIMEOUT, cpu_seconds=None):
     # Runs one simulation and returns the key=value pairs of its done line.
-    # Any error line, X report, unparsed line or missing done line fails.
+    # Any error line, X report, unparsed line, missing done line or exceeded
+    # limit fails.
     if binary.suffix == ".vvp":
         command = [tool("vvp"), "-n", str(binary)]
     else:
@@ -204,18 +217,38 @@ def run(binary, plusargs, timeout=RUN_TIMEOUT):
     if COVERAGE:
         # Coverage counters slow the model, so runs get twice the time
         timeout *= 2
+        cpu_seconds = cpu_seconds and 2 * cpu_seconds
         data = coverage_file(binary)
         if data is not None:
             command.append("+verilator+coverage+file+%s" % data)
-    try:
-        with slot():
-            result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        pytest.fail("simulation timed out after %d s: %s" % (timeout, " ".join(command)))
+
+    # With a CPU-time limit the kernel stops the simulator, so a loaded
+    # machine slows a run without failing it; the wall-clock bound then only
+    # ends a simulator that gets no CPU at all
+    wall_seconds = WALL_FACTOR * cpu_seconds if cpu_seconds else timeout
+    with slot():
+        process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if cpu_seconds:
+            try:
+                resource.prlimit(process.pid, resource.RLIMIT_CPU, (cpu_seconds, cpu_seconds + 10))
+                resource.prlimit(process.pid, resource.RLIMIT_CORE, (0, 0))
+            except ProcessLookupError:
+                pass
+        try:
+            output, _ = process.communicate(timeout=wall_seconds)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.communicate()
+            if cpu_seconds:
+                pytest.fail("simulation got no CPU for %d s of wall time: %s" % (wall_seconds, command[0]))
+            pytest.fail("simulation timed out after %d s: %s" % (wall_seconds, " ".join(command)))
+    if cpu_seconds and process.returncode in (-signal.SIGXCPU, -signal.SIGKILL):
+        pytest.fail("simulation stopped at its CPU-time limit of %d s (signal %d): %s"
+                    % (cpu_seconds, -process.returncode, " ".join(command)))
+
     problems = []
     done = None
-    notes = []
-    for line in (result.stdout + result.stderr).splitlines():
+    for line in output.splitlines():
         if not line.strip() or any(pattern.match(line) for pattern in SIMULATOR_LINES):
             continue
         match = TB_LINE.match(line)
@@ -224,18 +257,16 @@ def run(binary, plusargs, timeout=RUN_TIMEOUT):
         elif match.group(1) in ("error", "xcheck"):
             problems.append(line)
         elif match.group(1) == "note":
-            notes.append(match.group(2))
+            print("tb note:", match.group(2))
         else:
             done = dict(item.split("=", 1) for item in match.group(2).split())
-    if result.returncode != 0:
-        problems.append("simulator exit code %d" % result.returncode)
+    if process.returncode != 0:
+        problems.append("simulator exit code %d" % process.returncode)
     if done is None:
         problems.append("no done line from the testbench")
     if problems:
         pytest.fail("simulation failed: %s\n%s\ndone line: %s"
                     % (" ".join(command), "\n".join(problems[:40]), done))
-    for note in notes:
-        print("tb note:", note)
     return done
 
 

@@ -352,12 +352,13 @@ def build(name, netlist):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O3",
                "--x-initial", "fast", "--output-groups", "0", "--output-split-cfuncs", "5000",
                "--build-jobs", str(BUILD_JOBS), "--top-module", "tb_gate",
-               "-Mdir", str(folder / "obj"), "-o", "sim"] + [str(path) for path in files]
+               "-Mdir", str(folder / "obj"), "-o", "sim"] + rtlsim.include_options([ts.HARNESS]) + \
+              [str(path) for path in files]
     rtlsim.tool("verilator")
     started = time.time()
     # The netlist takes 10 to 13 minutes to build, near the unit-test limit
     rtlsim.BUILD_TIMEOUT = BUILD_TIMEOUT
-    binary = rtlsim._build(name, command, files, folder / "obj" / "sim", "verilator.log")
+    binary = rtlsim._build(name, command, files + [ts.HARNESS], folder / "obj" / "sim", "verilator.log")
     return binary, cells, owner, time.time() - started
 
 

@@ -21,22 +21,9 @@ N = ts.N
 # Parallel start
 # ============================================================================
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    # Every selected case starts at once in its own simulator process;
-    # each test then waits for its own run
-    selected = {}
-    for item in request.session.items:
-        name = item.name
-        if item.module is sys.modules[__name__] and name.startswith("test_top_") and name[9:] in BUILDERS:
-            if name not in ("test_top_pps", "test_top_status_packets") or ts.scaled_time_base():
-                selected[name[9:]] = BUILDERS[name[9:]]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter(start_if=lambda name: name not in ("pps", "status_packets")
+                                or ts.scaled_time_base())
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

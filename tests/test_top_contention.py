@@ -6,8 +6,6 @@ import os
 import struct
 import sys
 
-import pytest
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import top_support as ts  # noqa: E402
@@ -16,20 +14,8 @@ from test_top import expect, read_value, new_case, steps, finish, packets_of  # 
 from test_top_rx import basic_case, counter_problems, echo_request, reply_problems  # noqa: E402
 
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        if item.module is sys.modules[__name__] and item.name.startswith("test_top_"):
-            name = CASE_OF.get(item.name[9:])
-            if name:
-                selected[name] = BUILDERS[name]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

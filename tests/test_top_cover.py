@@ -6,8 +6,6 @@ import os
 import struct
 import sys
 
-import pytest
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import top_support as ts  # noqa: E402
@@ -18,19 +16,8 @@ from test_top_rx import (HOST_IP, HOST_MAC, OWN_IP, OWN_MAC, answer_problems, ar
                          basic_case, checksum, counter_problems, echo_request, expected_counters)
 
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        name = item.name[9:]
-        if item.module is sys.modules[__name__] and item.name.startswith("test_top_") and name in BUILDERS:
-            selected[name] = BUILDERS[name]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

@@ -7,7 +7,6 @@ import struct
 import sys
 
 import numpy as np
-import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -45,21 +44,8 @@ LIMIT_US = 60_000
 # Parallel start
 # ============================================================================
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        name = item.name
-        if item.module is sys.modules[__name__] and name.startswith("test_top_fit_"):
-            case = CASE_OF.get(name[len("test_top_fit_"):])
-            if case:
-                selected[case] = BUILDERS[case]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter("test_top_fit_")
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

@@ -5,8 +5,6 @@
 import os
 import sys
 
-import pytest
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import test_top as tt  # noqa: E402
@@ -18,20 +16,8 @@ FIT_STATUS, FIT_COUNT, FIT_RESULT = 0x000, 0x001, 0x040
 FIT_ACTIVE, FIT_HELD = 1, 2
 
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        if item.module is sys.modules[__name__] and item.name.startswith("test_top_"):
-            name = item.name[9:]
-            if name in BUILDERS:
-                selected[name] = BUILDERS[name]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

@@ -6,7 +6,6 @@ import os
 import sys
 
 import numpy as np
-import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -15,20 +14,8 @@ from top_support import CTL, DSP, SRAM, ETH, FIT, FLASH  # noqa: E402
 from test_top import expect, read_value  # noqa: E402
 
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        if item.module is sys.modules[__name__] and item.name.startswith("test_top_"):
-            name = item.name[9:]
-            if name in BUILDERS:
-                selected[name] = BUILDERS[name]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

@@ -17,20 +17,8 @@ import top_support as ts  # noqa: E402
 from top_support import CTL  # noqa: E402
 
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        if item.module is sys.modules[__name__] and item.name.startswith("test_top_"):
-            name = item.name[9:]
-            if name in BUILDERS:
-                selected[name] = BUILDERS[name]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
 
 
 def quiet_case(name, seed, limit_us, cpu_seconds=None):
@@ -142,6 +130,52 @@ def test_top_limits_paused():
     assert result.one("scratch")[8] == ts.DONE
     print("paused %d s, %.0f s of wall time against a CPU-time limit of %d s"
           % (PAUSE_SECONDS, result.wall_seconds, PAUSE_CPU_SECONDS))
+
+
+# ============================================================================
+# Launcher on stand-in simulators
+# ============================================================================
+# Shell scripts take the simulator's place, so each limit of rtlsim.run is
+# seen to fail in seconds and a clean run is seen to pass.
+
+def stand_in(folder, body):
+    path = folder / "sim"
+    path.write_text("#!/bin/sh\n" + body + "\n")
+    path.chmod(0o755)
+    return path
+
+
+def launcher_failure(*arguments, **options):
+    with pytest.raises(pytest.fail.Exception) as failure:
+        ts.rtlsim.run(*arguments, **options)
+    return str(failure.value)
+
+
+def test_launcher_cpu_limit(tmp_path):
+    message = launcher_failure(stand_in(tmp_path, "while :; do :; done"), {}, cpu_seconds=2)
+    assert "CPU-time limit of 2 s" in message, message
+
+
+def test_launcher_no_cpu(tmp_path):
+    message = launcher_failure(stand_in(tmp_path, "exec sleep 60"), {}, cpu_seconds=1)
+    assert "got no CPU for %d s" % ts.rtlsim.WALL_FACTOR in message, message
+
+
+def test_launcher_wall_limit(tmp_path):
+    message = launcher_failure(stand_in(tmp_path, "exec sleep 60"), {}, timeout=2)
+    assert "timed out after 2 s" in message, message
+
+
+def test_launcher_output(tmp_path):
+    done = ts.rtlsim.run(stand_in(tmp_path, 'echo "tb: note $1"; echo "tb: done case=$1 errors=0"'),
+                         {"CASE": "clean"}, cpu_seconds=5)
+    assert done == {"case": "+CASE=clean", "errors": "0"}, done
+    for body, expected in (('echo "tb: error bad value"; echo "tb: done errors=1"', "tb: error bad value"),
+                           ('echo "stray line"; echo "tb: done errors=0"', "unparsed simulator line"),
+                           ('echo "tb: note no done line"', "no done line"),
+                           ('echo "tb: done errors=0"; exit 3', "simulator exit code 3")):
+        message = launcher_failure(stand_in(tmp_path, body), {}, cpu_seconds=5)
+        assert expected in message, (body, message)
 
 
 BUILDERS = {

@@ -7,8 +7,6 @@ import struct
 import sys
 import zlib
 
-import pytest
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import top_support as ts  # noqa: E402
@@ -20,20 +18,8 @@ from test_top import expect, finish, first_cycle_problems, new_case, packets_of,
 # Parallel start
 # ============================================================================
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    selected = {}
-    for item in request.session.items:
-        if item.module is sys.modules[__name__] and item.name.startswith("test_top_"):
-            name = item.name[9:]
-            if name in BUILDERS:
-                selected[name] = BUILDERS[name]
-    ts.launch(selected)
-    yield
-
-
-def run(name):
-    return ts.result(name, BUILDERS[name])
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
 
 
 # ============================================================================

@@ -19,6 +19,7 @@ import rtlsim  # noqa: E402
 
 ROOT = rtlsim.ROOT
 TESTBENCH = ROOT / "tb" / "top" / "tb_top_x.sv"
+HARNESS = ROOT / "tb" / "top" / "tb_harness.svh"
 ADC_MODEL = ROOT / "tb" / "models" / "adc_model.sv"
 SIGNAL_LIST = ROOT / "tests" / "cases" / "xcheck" / "control_signals.tsv"
 TOP = "ocm_top"
@@ -325,7 +326,7 @@ def sources(probes, replace=None):
 
 
 def build(name, probes, replace=None):
-    binary = rtlsim.build_icarus(name, "tb_top_x", sources(probes, replace))
+    binary = rtlsim.build_icarus(name, "tb_top_x", sources(probes, replace), includes=[HARNESS])
     # A probe narrower or wider than its signal would hide bits
     log = binary.parent / "iverilog.log"
     widths = [line for line in log.read_text().splitlines() if "expects" in line] if log.is_file() else []

@@ -5,10 +5,7 @@
 import concurrent.futures
 import os
 import re
-import resource
-import signal
 import struct
-import subprocess
 import sys
 import threading
 import time
@@ -342,6 +339,7 @@ _futures = {}
 
 TESTBENCH = ("tb_top.sv", "chain_monitor.sv", "sram_model.sv", "rgmii_receiver.sv", "rgmii_sender.sv",
              "spi_host.sv", "pps_source.sv")
+HARNESS = ROOT / "tb" / "top" / "tb_harness.svh"
 
 SCALED_SECOND_CYCLES = 62_500
 SCALED_PHY_RESET_CYCLES = 1_250
@@ -394,20 +392,16 @@ def sources():
 
 
 def simulator():
-    return rtlsim.build_verilator("top", "tb_top", sources())
+    return rtlsim.build_verilator("top", "tb_top", sources(), includes=[HARNESS])
 
 
 # ============================================================================
 # Time limits
 # ============================================================================
 # The testbench ends a case that has not finished its script by LIMIT_US of
-# simulated time. The simulator's CPU time is bounded by the kernel, so a
-# loaded machine slows a case without failing it, while a simulation caught
-# in a zero-time loop still fails. The wall-clock bound only ends a
-# simulator that gets no CPU at all.
-
-WALL_FACTOR = 10
-
+# simulated time. The simulator's CPU time is bounded by the kernel
+# (rtlsim.run), so a loaded machine slows a case without failing it, while a
+# simulation caught in a zero-time loop still fails.
 
 def cpu_limit(case):
     # 25 to 65 us of board time per CPU second, 5 assumed
@@ -415,52 +409,7 @@ def cpu_limit(case):
 
 
 def simulate(binary, plusargs, cpu_seconds):
-    # Returns the key=value pairs of the done line. Any error line, X report,
-    # unparsed line, missing done line or exceeded limit fails.
-    command = [str(binary)] + ["+%s=%s" % item for item in plusargs.items()]
-    if rtlsim.COVERAGE:
-        # Coverage counters slow the model, so runs get twice the CPU time
-        cpu_seconds *= 2
-        data = rtlsim.coverage_file(binary)
-        if data is not None:
-            command.append("+verilator+coverage+file+%s" % data)
-    with rtlsim.slot():
-        process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        try:
-            resource.prlimit(process.pid, resource.RLIMIT_CPU, (cpu_seconds, cpu_seconds + 10))
-            resource.prlimit(process.pid, resource.RLIMIT_CORE, (0, 0))
-        except ProcessLookupError:
-            pass
-        try:
-            output, _ = process.communicate(timeout=WALL_FACTOR * cpu_seconds)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.communicate()
-            pytest.fail("simulation got no CPU for %d s of wall time: %s" % (WALL_FACTOR * cpu_seconds, command[0]))
-    if process.returncode in (-signal.SIGXCPU, -signal.SIGKILL):
-        pytest.fail("simulation stopped at its CPU-time limit of %d s (signal %d): %s"
-                    % (cpu_seconds, -process.returncode, " ".join(command)))
-    problems = []
-    done = None
-    for line in output.splitlines():
-        if not line.strip() or any(pattern.match(line) for pattern in rtlsim.SIMULATOR_LINES):
-            continue
-        match = rtlsim.TB_LINE.match(line)
-        if not match:
-            problems.append("unparsed simulator line: %r" % line)
-        elif match.group(1) in ("error", "xcheck"):
-            problems.append(line)
-        elif match.group(1) == "note":
-            print("tb note:", match.group(2))
-        else:
-            done = dict(item.split("=", 1) for item in match.group(2).split())
-    if process.returncode != 0:
-        problems.append("simulator exit code %d" % process.returncode)
-    if done is None:
-        problems.append("no done line from the testbench")
-    if problems:
-        pytest.fail("simulation failed: %s\n%s\ndone line: %s" % (" ".join(command), "\n".join(problems[:40]), done))
-    return done
+    return rtlsim.run(binary, plusargs, cpu_seconds=cpu_seconds)
 
 
 def _execute(case):
@@ -488,6 +437,36 @@ def launch(cases):
 def result(name, builder):
     launch({name: builder})
     return _futures[name].result()
+
+
+def case_starter(prefix="test_top_", start_if=None):
+    # Module fixture that starts the case of every selected test at once.
+    # A test names its case after the prefix, or through the module's
+    # CASE_OF when several tests share one; start_if can hold a case back.
+    @pytest.fixture(scope="module", autouse=True)
+    def start_cases(request):
+        module = request.module
+        case_of = getattr(module, "CASE_OF", None)
+        selected = {}
+        for item in request.session.items:
+            if item.module is not module or not item.name.startswith(prefix):
+                continue
+            test = item.name[len(prefix):]
+            name = case_of.get(test) if case_of is not None else test
+            if name in module.BUILDERS and (start_if is None or start_if(name)):
+                selected[name] = module.BUILDERS[name]
+        launch(selected)
+        yield
+
+    return start_cases
+
+
+def case_runner(module_name):
+    # run(name) of a test module: waits for the case from its BUILDERS
+    def run(name):
+        return result(name, sys.modules[module_name].BUILDERS[name])
+
+    return run
 
 
 # ============================================================================

@@ -90,101 +90,35 @@ module tb_top_x #(
         $display("tb: error %s at %0t ps (%s)", text, $time, phase);
     endtask
 
-    // ========================================================================
-    // Board
-    // ========================================================================
+    localparam int MAX_SAMPLES = 64;
 
-    logic ref_clk_25 = 1'b0;
-    logic rgmii_rxc  = 1'b0;
+`define OCM_TOP_PARAMETERS #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES), .CYCLES_PER_SECOND(CYCLES_PER_SECOND))
+`define TB_BOARD_ONLY
+    `include "tb_harness.svh"
+`undef TB_BOARD_ONLY
 
-    always #20000 ref_clk_25 = ~ref_clk_25;
-    always #4000  rgmii_rxc  = ~rgmii_rxc;
+    // Host pins, driven by the frame task below
+    logic host_sclk = 1'b0;
+    logic host_cs_n = 1'b1;
+    logic host_mosi = 1'b0;
 
-    logic        spi_sclk = 1'b0;
-    logic        spi_cs_n = 1'b1;
-    logic        spi_mosi = 1'b0;
-    wire         spi_miso;
-    wire         irq_n;
-    wire  [3:0]  led;
-    wire         adcx_dclk, adcx_frame, adcy_dclk, adcy_frame;
-    wire  [7:0]  adcx_data, adcy_data;
-    wire         sram_clk, sram_ce_n, sram_we_n, sram_adv_ld_n, sram_oe_n, sram_cen_n;
-    wire  [19:0] sram_a;
-    wire  [35:0] sram_dq;
-    wire  [3:0]  sram_bw_n;
-    wire         rgmii_txc, rgmii_tx_ctl, phy_mdc, phy_mdio, phy_rst_n;
-    wire  [3:0]  rgmii_txd;
-    wire         flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
+    assign spi_sclk = host_sclk;
+    assign spi_cs_n = host_cs_n;
+    assign spi_mosi = host_mosi;
+
+    // Idle receive side, no 1PPS and no flash
+    logic rx_clock = 1'b0;
+
+    always #4000 rx_clock = ~rx_clock;
+
+    assign rgmii_rxc    = rx_clock;
+    assign rgmii_rxd    = 4'd0;
+    assign rgmii_rx_ctl = 1'b0;
+    assign pps_in       = 1'b0;
+    assign flash_miso   = 1'b1;
 
     // Board pull-up of the management line
     pullup (phy_mdio);
-
-    ocm_top #(
-        .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
-        .CYCLES_PER_SECOND (CYCLES_PER_SECOND)
-    ) dut (
-        .ref_clk_25    (ref_clk_25),
-        .spi_sclk      (spi_sclk),
-        .spi_cs_n      (spi_cs_n),
-        .spi_mosi      (spi_mosi),
-        .spi_miso      (spi_miso),
-        .pps_in        (1'b0),
-        .irq_n         (irq_n),
-        .led           (led),
-        .adcx_dclk     (adcx_dclk),
-        .adcx_frame    (adcx_frame),
-        .adcx_data     (adcx_data),
-        .adcy_dclk     (adcy_dclk),
-        .adcy_frame    (adcy_frame),
-        .adcy_data     (adcy_data),
-        .sram_clk      (sram_clk),
-        .sram_a        (sram_a),
-        .sram_dq       (sram_dq),
-        .sram_ce_n     (sram_ce_n),
-        .sram_we_n     (sram_we_n),
-        .sram_adv_ld_n (sram_adv_ld_n),
-        .sram_bw_n     (sram_bw_n),
-        .sram_oe_n     (sram_oe_n),
-        .sram_cen_n    (sram_cen_n),
-        .rgmii_txc     (rgmii_txc),
-        .rgmii_txd     (rgmii_txd),
-        .rgmii_tx_ctl  (rgmii_tx_ctl),
-        .rgmii_rxc     (rgmii_rxc),
-        .rgmii_rxd     (4'd0),
-        .rgmii_rx_ctl  (1'b0),
-        .phy_mdc       (phy_mdc),
-        .phy_mdio      (phy_mdio),
-        .phy_rst_n     (phy_rst_n),
-        .flash_cs_n    (flash_cs_n),
-        .flash_mosi    (flash_mosi),
-        .flash_miso    (1'b1),
-        .flash_wp_n    (flash_wp_n),
-        .flash_hold_n  (flash_hold_n)
-    );
-
-    // ADCs at 240 MHz, samples from +adcx_file and +adcy_file
-    logic [1:0] adc_stop = '0;
-    int         adcx_index, adcy_index;
-
-    adc_model #(.NAME("adcx"), .MAX_SAMPLES(64)) u_adc_x (
-        .stop         (adc_stop[0]),
-        .glitch       (1'b0),
-        .noise        (1'b0),
-        .dclk         (adcx_dclk),
-        .frame        (adcx_frame),
-        .data         (adcx_data),
-        .sample_index (adcx_index)
-    );
-
-    adc_model #(.NAME("adcy"), .MAX_SAMPLES(64)) u_adc_y (
-        .stop         (adc_stop[1]),
-        .glitch       (1'b0),
-        .noise        (1'b0),
-        .dclk         (adcy_dclk),
-        .frame        (adcy_frame),
-        .data         (adcy_data),
-        .sample_index (adcy_index)
-    );
 
     // ------------------------------------------------------------------------
     // SRAM
@@ -336,18 +270,18 @@ module tb_top_x #(
         logic [71:0] out_bits, in_bits;
         out_bits = {write, 3'(domain), address, 8'h00, data, 16'h0000};
         in_bits  = '0;
-        spi_cs_n = 1'b0;
+        host_cs_n = 1'b0;
         for (int index = 0; index < 72; index++) begin
-            spi_mosi = out_bits[71 - index];
+            host_mosi = out_bits[71 - index];
             #(SCLK_HALF_PS);
-            spi_sclk = 1'b1;
+            host_sclk = 1'b1;
             in_bits[71 - index] = spi_miso;
             #(SCLK_HALF_PS);
-            spi_sclk = 1'b0;
+            host_sclk = 1'b0;
         end
         #(SCLK_HALF_PS);
-        spi_cs_n = 1'b1;
-        spi_mosi = 1'b0;
+        host_cs_n = 1'b1;
+        host_mosi = 1'b0;
         frames    = frames + 1;
         read_data = in_bits[47:16];
         status    = in_bits[7:0];

@@ -392,7 +392,7 @@ module tb_top;
     always @(dut.fit_result_toggle) fit_toggle_ps = $time;
 
     task automatic fit_race(input int offset, input int phase_ps, input string name, input string tag);
-        logic [383:0] words;
+        logic [415:0] words;
         int           file, fields, count;
         logic [31:0]  value;
         longint       first_ps, fit_period, eth_period, toggle_ps, edge_ps, reset_ps, seen_ps;
@@ -401,13 +401,13 @@ module tb_top;
         words = '0;
         file  = $fopen(name, "r");
         if (file == 0) begin fail($sformatf("cannot open %s", name)); return; end
-        for (count = 0; count < 12; count++) begin
+        for (count = 0; count < 13; count++) begin
             fields = $fscanf(file, " %h", value);
             if (fields != 1) break;
             words[32*count +: 32] = value;
         end
         $fclose(file);
-        if (count != 12) begin fail($sformatf("%s holds %0d result words", name, count)); return; end
+        if (count != 13) begin fail($sformatf("%s holds %0d result words", name, count)); return; end
 
         // Clock periods
         @(posedge dut.fit_clk);

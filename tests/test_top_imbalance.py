@@ -7,7 +7,6 @@ import sys
 from dataclasses import replace
 
 import numpy as np
-import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -51,16 +50,10 @@ FIT_TIMEOUT_US = 40_000
 LIMIT_US = 60_000
 
 
-@pytest.fixture(scope="module", autouse=True)
-def start_cases(request):
-    if any(item.module is sys.modules[__name__] and item.name.startswith("test_top_imbalance")
-           for item in request.session.items):
-        ts.launch({"imbalance": build_imbalance})
-    yield
-
-
-def run():
-    return ts.result("imbalance", build_imbalance)
+CASE_OF = {test: "imbalance" for test in ("idle_link", "during_spectrum_packet", "eth_reset",
+                                          "identity_and_versions")}
+start_cases = ts.case_starter("test_top_imbalance_")
+run = ts.case_runner(__name__)
 
 
 # ============================================================================
@@ -149,6 +142,9 @@ def build_imbalance():
     return case
 
 
+BUILDERS = {"imbalance": build_imbalance}
+
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -226,7 +222,7 @@ def check_one(result, stream, problems, summary, index):
 
 
 def test_top_imbalance_idle_link():
-    result = run()
+    result = run("imbalance")
     problems, summary, stream = checked(result)
     for name in ("idle", "again"):
         check_one(result, stream, problems, summary, FITS.index(name))
@@ -238,7 +234,7 @@ def test_top_imbalance_idle_link():
 
 
 def test_top_imbalance_during_spectrum_packet():
-    result = run()
+    result = run("imbalance")
     problems, summary, stream = checked(result)
     packet = check_one(result, stream, problems, summary, FITS.index("during"))
     request = result.mark_time("during.request")
@@ -259,7 +255,7 @@ def test_top_imbalance_during_spectrum_packet():
 
 
 def test_top_imbalance_eth_reset():
-    result = run()
+    result = run("imbalance")
     problems, summary, stream = checked(result)
     released = result.mark_time("eth.released")
     request = result.mark_time("reset.request")
@@ -273,7 +269,7 @@ def test_top_imbalance_eth_reset():
 
 
 def test_top_imbalance_identity_and_versions():
-    result = run()
+    result = run("imbalance")
     problems, summary, stream = checked(result)
     identity = tt.read_value(result, "id")
     tt.expect(problems, identity == PRODUCTION_ID, "ID reads %08x, expected %08x" % (identity, PRODUCTION_ID))

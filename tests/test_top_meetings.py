@@ -43,11 +43,16 @@ def build_trims_in_step():
     return case
 
 
+BUILDERS = {"trims_in_step": build_trims_in_step}
+start_cases = ts.case_starter()
+run = ts.case_runner(__name__)
+
+
 def test_top_trims_in_step():
     # Trims written while a step is active are accepted and read back at
     # once. The captures are not restarted by them, so the step completes
     # on the same epochs with no capture fault.
-    result = ts.result("trims_in_step", build_trims_in_step)
+    result = run("trims_in_step")
     problems = []
     for start, end, tag, write, domain, address, wdata, rdata, status in result.spi:
         expect(problems, status == ts.DONE, "%s: status %02x" % (tag, status))

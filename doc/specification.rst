@@ -1214,18 +1214,17 @@ Row, side    Site        Use                                          Used
 ===========  ==========  ===========================================  ==========
 R10 left     MULT18X18D  Fit 4                                        4 of 28
 R10 right    MULT18X18D  Y image correction 6, Y power 4              10 of 24
-R34 left     MULT18X18D  X filter 4, X FFT 12, X image correction 6,  26 of 28
+R34 left     MULT18X18D  X filter 5, X FFT 11, X image correction 6,  26 of 28
                          X power 4
 R34 right    MULT18X18D  Y filter 8, Y FFT 12                         20 of 24
-R58 left     MULT18X18D  X filter 12, X FFT 16                        28 of 28
+R58 left     MULT18X18D  X filter 11, X FFT 17                        28 of 28
 R58 right    MULT18X18D  Y filter 8, Y FFT 16                         24 of 24
-R22 left     DP16KD      X FFT 6, X power 12, stitcher 5, fit 4,      28 of 28
-                         flash 1
+R22 left     DP16KD      X power 12, stitcher 5, fit 4, flash 1       22 of 28
 R22 right    DP16KD      Y image correction 4, Y power 12,            22 of 24
                          stitcher 2, Ethernet 4
-R46 left     DP16KD      X filter 10, X FFT 2, X image correction 4   16 of 28
+R46 left     DP16KD      X filter 10, X FFT 6, X image correction 4   20 of 28
 R46 right    DP16KD      Y filter 10, Y FFT 6                         16 of 24
-R70 left     DP16KD      X capture 4, X FFT 8                         12 of 28
+R70 left     DP16KD      X capture 4, X FFT 10                        14 of 28
 R70 right    DP16KD      Y capture 4, Y FFT 10                        14 of 24
 ===========  ==========  ===========================================  ==========
 

@@ -41,6 +41,14 @@ IOBUF_KEYS = {
     "DIFFRESISTOR", "TERMINATION", "CLAMP",
 }
 
+# Pads the image leaves to the board's pull-ups, with the directions they
+# may be built with
+RELEASED_PADS = {"phy_mdio": ("input", "bidirectional")}
+
+# Pad buffers before and after synth_ecp5 maps them
+PAD_CELLS = {"BB", "TRELLIS_IO"}
+PAD_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output"}
+
 # Keys nextpnr-ecp5 takes in a SYSCONFIG statement
 SYSCONFIG_KEYS = {
     "SLAVE_SPI_PORT", "MASTER_SPI_PORT", "SLAVE_PARALLEL_PORT",
@@ -134,6 +142,62 @@ def load_nets(netlist, top=TOP):
     with open(netlist) as handle:
         modules = json.load(handle).get("modules", {})
     return set(modules[top].get("netnames", {}))
+
+
+def port_bit(module, name):
+    # Direction and netlist bit of a port bit named as in the LPF
+    match = re.match(r"^(\w+)(?:\[(\d+)\])?$", name)
+    port = module["ports"].get(match.group(1)) if match else None
+    if port is None:
+        return None, None
+    index = int(match.group(2)) - port.get("offset", 0) if match.group(2) else 0
+    if not 0 <= index < len(port["bits"]):
+        return None, None
+    return port["direction"], port["bits"][index]
+
+
+def pad_direction(module, name):
+    # Direction of a pad as built, and what decides it
+    direction, bit = port_bit(module, name)
+    if direction is None:
+        return None, "not a port"
+    if direction != "inout":
+        return direction, "the netlist makes it an %s port" % direction
+    if isinstance(bit, str):
+        return "output", "the netlist ties it to constant %s" % bit
+    drivers = []
+    for cell_name, cell in sorted(module.get("cells", {}).items()):
+        connections = cell.get("connections", {})
+        if cell["type"] in PAD_CELLS and bit in connections.get("B", []):
+            setting = str(cell.get("parameters", {}).get("DIR", "BIDIR")).strip()
+            if setting in PAD_DIRECTIONS:
+                return PAD_DIRECTIONS[setting], "%s %s has DIR %s" % (cell["type"], cell_name, setting)
+            enable = connections.get("T", [])
+            if enable == ["1"]:
+                return "input", "%s %s has T tied high" % (cell["type"], cell_name)
+            if enable in (["0"], ["x"], []):
+                return "output", "%s %s has T %s" % (cell["type"], cell_name,
+                                                     "tied to %s" % enable[0] if enable else "open")
+            return "bidirectional", "%s %s has T from logic" % (cell["type"], cell_name)
+        for pin, bits in connections.items():
+            if bit in bits and cell.get("port_directions", {}).get(pin) == "output":
+                drivers.append("%s.%s" % (cell_name, pin))
+    if drivers:
+        return "output", "driven by %s without a pad buffer" % drivers[0]
+    return "input", "nothing drives it"
+
+
+def check_directions(module, top=TOP):
+    faults = []
+    for name, allowed in RELEASED_PADS.items():
+        direction, reason = pad_direction(module, name)
+        if direction is None:
+            faults.append((None, "%s is not a port of %s" % (name, top)))
+        elif direction not in allowed:
+            faults.append((None, "%s is built as %s (%s), it must be %s"
+                           % (name, "an output" if direction == "output" else direction, reason,
+                              " or ".join(allowed))))
+    return faults
 
 
 def split_statements(text):
@@ -333,13 +397,15 @@ def main():
         balls = load_iodb(iodb)
         ports = load_ports(args.netlist, args.top)
         nets = load_nets(args.netlist, args.top)
+        with open(args.netlist) as handle:
+            module = json.load(handle)["modules"][args.top]
         if not Path(args.lpf).is_file():
             raise FileNotFoundError("%s not found" % args.lpf)
     except (OSError, KeyError, ValueError) as error:
         print("check_pins: %s" % error, file=sys.stderr)
         return 2
 
-    faults = check(args.lpf, ports, balls, args.top, nets)
+    faults = check(args.lpf, ports, balls, args.top, nets) + check_directions(module, args.top)
     for number, message in faults:
         where = "%s:%d" % (args.lpf, number) if number else args.lpf
         print("%s: %s" % (where, message), file=sys.stderr)

@@ -18,6 +18,7 @@ TABLE = ROOT / "scripts" / "pin_table.py"
 DOC = ROOT / "doc" / "pins.rst"
 CASE_DIR = ROOT / "tests" / "cases" / "pins"
 CASES = sorted(CASE_DIR.glob("*.lpf"))
+NETLIST_CASES = sorted(CASE_DIR.glob("*.sv"))
 PORT_BITS = 117
 
 PORTS_SV = """\
@@ -62,12 +63,21 @@ module ocm_top (
 );
   (* keep *) wire ctl_clk;
   (* keep *) OSCG #(.DIV(5)) u_oscillator (.OSC(ctl_clk));
+  BB u_mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(phy_mdio));
 endmodule
 
 (* blackbox *)
 module OSCG #(parameter DIV = 128) (output OSC);
 endmodule
+
+(* blackbox *)
+module BB (input I, input T, output O, inout B);
+endmodule
 """
+
+# The MDIO pad as ocm_eth builds it; a netlist case puts its own module
+# mdio_pad in its place
+MDIO_PAD = "  BB u_mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(phy_mdio));\n"
 
 
 def tool(name):
@@ -105,16 +115,23 @@ def build_case(case, out):
     return expect
 
 
-@pytest.fixture(scope="module")
-def netlist(tmp_path_factory):
-    work = tmp_path_factory.mktemp("pins")
-    (work / "ocm_top.sv").write_text(PORTS_SV)
+def synthesize(work, mdio_case=None):
+    text = PORTS_SV
+    if mdio_case is not None:
+        assert MDIO_PAD in text
+        text = text.replace(MDIO_PAD, "  mdio_pad u_mdio (.mdio(phy_mdio));\n") + mdio_case
+    (work / "ocm_top.sv").write_text(text)
     env = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
     result = subprocess.run([tool("yosys"), "-q", "-p",
                              "read_slang ocm_top.sv; synth_ecp5 -top ocm_top -json ocm_top.json"],
                             cwd=work, env=env, capture_output=True, text=True, timeout=600)
     assert result.returncode == 0, result.stdout + result.stderr
     return work / "ocm_top.json"
+
+
+@pytest.fixture(scope="module")
+def netlist(tmp_path_factory):
+    return synthesize(tmp_path_factory.mktemp("pins"))
 
 
 def test_pinout_passes(netlist):
@@ -136,6 +153,22 @@ def test_bad_pinout(case, netlist, tmp_path):
     result = run_check(lpf, netlist)
     assert result.returncode == 1, result.stdout + result.stderr
     assert fault_messages(result.stderr, lpf) == expect
+
+
+def test_required_netlist_cases_present():
+    names = {case.stem for case in NETLIST_CASES}
+    required = {"mdio_constant", "mdio_enabled"}
+    assert required <= names, "missing bad netlist cases: %s" % sorted(required - names)
+
+
+@pytest.mark.parametrize("case", NETLIST_CASES, ids=[case.stem for case in NETLIST_CASES])
+def test_bad_pad_direction(case, tmp_path):
+    text = case.read_text()
+    expect = [line[len("// expect: "):] for line in text.splitlines() if line.startswith("// expect: ")]
+    assert expect, "%s has no expected message" % case.name
+    result = run_check(LPF, synthesize(tmp_path, text))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert fault_messages(result.stderr, LPF) == expect
 
 
 def test_missing_iodb_fails(netlist, tmp_path):

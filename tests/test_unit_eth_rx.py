@@ -192,7 +192,7 @@ def spectrum_points(packet):
 @pytest.fixture(scope="module")
 def simulator():
     sources = rtlsim.unit_sources("eth", "ocm_eth.sv")
-    models = [ROOT / "tb" / "models" / "ecp5" / name for name in ("IDDRX1F.sv", "ODDRX1F.sv")]
+    models = [ROOT / "tb" / "models" / "ecp5" / name for name in ("IDDRX1F.sv", "ODDRX1F.sv", "BB.sv")]
     return rtlsim.build_verilator("eth_rx", "tb_eth_rx", [rtlsim.testbench("eth_rx")] + models + sources)
 
 
@@ -522,7 +522,7 @@ def test_eth_rx_fit_packet(simulator):
     script = Script()
     script.command(2, 30000)
     for number in range(3):
-        words = [int(word) for word in rng.integers(0, 1 << 32, 12, dtype=np.uint64)]
+        words = [int(word) for word in rng.integers(0, 1 << 32, 13, dtype=np.uint64)]
         words[0] = (number << 24) | (1 << 16) | (100 + number)
         results.append(words)
         script.command(5, *("%08x" % word for word in words))
@@ -536,13 +536,13 @@ def test_eth_rx_fit_packet(simulator):
         for number, (body, words) in enumerate(zip(bodies, results)):
             data, udp_problems = check_udp(body)
             problems.extend("fit packet %d: %s" % (number, text) for text in udp_problems)
-            if len(data) != 64:
+            if len(data) != 68:
                 problems.append("fit packet %d: payload of %d bytes" % (number, len(data)))
                 continue
             magic, kind, version, sequence, seconds, nanoseconds = struct.unpack(">IBBHII", data[:16])
-            if (magic, kind, version, sequence) != (0x4F434D31, 2, 1, number):
+            if (magic, kind, version, sequence) != (0x4F434D31, 2, 2, number):
                 problems.append("fit packet %d: header %s" % (number, data[:8].hex()))
-            if list(struct.unpack(">12I", data[16:])) != words:
+            if list(struct.unpack(">13I", data[16:])) != words:
                 problems.append("fit packet %d: words differ" % number)
             # Unaligned time base: bit 30 set. The toggle passes two
             # synchronizer stages and the edge compare.

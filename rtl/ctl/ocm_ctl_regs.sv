@@ -3,7 +3,8 @@
 // ============================================================================
 
 module ocm_ctl_regs #(
-    parameter logic GOLDEN = 1'b0
+    parameter logic       GOLDEN  = 1'b0,
+    parameter logic [7:0] VERSION = 8'h00
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -31,7 +32,7 @@ module ocm_ctl_regs #(
     output logic        irq_n
 );
 
-    localparam logic [31:0] IDENTITY = 32'h4F43_4D01;
+    localparam logic [31:0] IDENTITY = {24'h4F434D, VERSION};
 
     // Register addresses
     localparam logic [11:0] ADDRESS_ID          = 12'h000;

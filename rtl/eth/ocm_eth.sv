@@ -26,7 +26,7 @@ module ocm_eth #(
 
     // fit result, asynchronous bundle
     input  logic         fit_result_toggle,
-    input  logic [383:0] fit_result_words,
+    input  logic [415:0] fit_result_words,
 
     // 1PPS, asynchronous
     input  logic         pps_in,
@@ -325,8 +325,17 @@ module ocm_eth #(
         end
     end
 
-    // MDC held low and MDIO released to its pull-up
-    assign phy_mdc  = 1'b0;
-    assign phy_mdio = 1'bz;
+    // MDC held low, MDIO left to its pull-up
+    assign phy_mdc = 1'b0;
+
+    // MDIO gets an explicit pad buffer with its output disabled, because
+    // synthesis turns a 'z driver into an undefined constant and the pad
+    // into an output.
+    BB u_mdio_pad (
+        .I (1'b0),
+        .T (1'b1),
+        .O (),
+        .B (phy_mdio)
+    );
 
 endmodule

@@ -25,7 +25,7 @@ module ocm_eth_packetizer (
 
     // fit result, asynchronous bundle
     input  logic         fit_result_toggle,
-    input  logic [383:0] fit_result_words,
+    input  logic [415:0] fit_result_words,
 
     // time base
     input  logic [63:0]  time_stamp,
@@ -69,12 +69,13 @@ module ocm_eth_packetizer (
     localparam logic [7:0]  TYPE_FIT      = 8'd2;
     localparam logic [7:0]  TYPE_STATUS   = 8'd3;
     localparam logic [7:0]  VERSION       = 8'd1;
+    localparam logic [7:0]  VERSION_FIT   = 8'd2;
     localparam logic [10:0] STATUS_LENGTH = 11'd40;
-    localparam logic [10:0] FIT_LENGTH    = 11'd64;
+    localparam logic [10:0] FIT_LENGTH    = 11'd68;
 
     // Finish sequence steps
     localparam logic [4:0] STATUS_END           = 5'd6;
-    localparam logic [4:0] FIT_END              = 5'd12;
+    localparam logic [4:0] FIT_END              = 5'd13;
     localparam logic [4:0] STEP_SPECTRUM_HEADER = 5'd4;
     localparam logic [4:0] STEP_PAYLOAD_LAST    = 5'd7;
     localparam logic [4:0] STEP_SUMS            = 5'd10;
@@ -190,7 +191,7 @@ module ocm_eth_packetizer (
 
     logic         fit_toggle_sync;
     logic         fit_toggle_seen;
-    logic [383:0] fit_held;
+    logic [415:0] fit_held;
     logic [63:0]  fit_time;
     logic         fit_pending;
     logic         fit_go;
@@ -223,15 +224,30 @@ module ocm_eth_packetizer (
     // capture registers, which the placer pulls toward the fit unit, comes
     // from one register. The words hold for the whole of the next fit.
     logic fit_capture;
+    logic fit_turn;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) fit_capture <= 1'b0;
         else     fit_capture <= fit_update;
     end
 
+    // fit_held turns by one word in each of the 13 cycles from step 0, so
+    // the word of each step is at the bottom and the ring is whole again
+    // afterwards. A fit packet can start in the cycle that captures new
+    // words, and the first turn comes a cycle later, so it always sees them.
+    // An eth reset during the turn leaves the ring out of order, but no fit
+    // packet is started before the next capture.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)                         fit_turn <= 1'b0;
+        else if (fit_go)                 fit_turn <= 1'b1;
+        else if (step == FIT_END - 5'd1) fit_turn <= 1'b0;
+    end
+
     always_ff @(posedge clk) begin
-        if (fit_update)  fit_time <= time_stamp;
-        if (fit_capture) fit_held <= fit_result_words;
+        if (fit_update) fit_time <= time_stamp;
+
+        if (fit_capture)   fit_held <= fit_result_words;
+        else if (fit_turn) fit_held <= {fit_held[31:0], fit_held[415:32]};
     end
 
     // ------------------------------------------------------------------------
@@ -275,6 +291,7 @@ module ocm_eth_packetizer (
 
     logic        is_record;
     logic [7:0]  packet_type;
+    logic [7:0]  version;
     logic [15:0] sequence_number;
     logic [63:0] packet_time;
     logic        polarization;
@@ -309,15 +326,14 @@ module ocm_eth_packetizer (
     logic [31:0] frame_header   [16];
     logic [31:0] pseudo_word    [8];
     logic [31:0] ip_header_word [8];
-    logic [31:0] status_word    [8];
-    logic [31:0] fit_word       [16];
 
     // Status and fit packets carry only the 16-byte payload header.
     assign is_record   = is_status || is_fit;
     assign packet_type = is_status ? TYPE_STATUS : (is_fit ? TYPE_FIT : TYPE_SPECTRUM);
+    assign version     = is_fit ? VERSION_FIT : VERSION;
 
     assign payload_header[0]  = MAGIC;
-    assign payload_header[1]  = {packet_type, VERSION, sequence_number};
+    assign payload_header[1]  = {packet_type, version, sequence_number};
     assign payload_header[2]  = packet_time[63:32];
     assign payload_header[3]  = packet_time[31:0];
     assign payload_header[4]  = {7'b0, polarization, 4'b0, slot, sweep_number};
@@ -351,29 +367,31 @@ module ocm_eth_packetizer (
     assign ip_header_word[3]  = header_ip_source;
     assign ip_header_word[4]  = header_ip_destination;
 
-    // Status payload, the last word from the own time base
-    for (genvar i = 0; i < 5; i++) begin : g_status_word
-        assign status_word[i] = status_held[159 - 32*i -: 32];
+    // Status record
+    // Words 1 to 4 are copied at step 0, after status_held has taken any
+    // snapshot of the start cycle, and status_held stays whole for a later
+    // packet. The last word is read from the time base at step 5.
+    logic [5:0]   status_phase;
+    logic [127:0] status_record;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) status_phase <= '0;
+        else     status_phase <= {status_phase[4:0], status_go};
     end
 
-    assign status_word[5] = {29'b0, time_state};
-    assign status_word[6] = '0;
-    assign status_word[7] = '0;
-
-    // Fit payload, word 0 first
-    for (genvar i = 0; i < 12; i++) begin : g_fit_word
-        assign fit_word[i] = fit_held[32*i +: 32];
-    end
-
-    for (genvar i = 12; i < 16; i++) begin : g_fit_word_unused
-        assign fit_word[i] = '0;
+    always_ff @(posedge clk) begin
+        if (status_phase[0]) status_record <= status_held[127:0];
+        else                 status_record <= {status_record[95:0], 32'b0};
     end
 
     // Status or fit word of the current step, written in the next cycle
     logic [31:0] record_word;
 
     always_ff @(posedge clk) begin
-        record_word <= is_fit ? fit_word[step[3:0]] : status_word[step[2:0]];
+        if (is_fit)               record_word <= fit_held[31:0];
+        else if (status_phase[0]) record_word <= status_held[159:128];
+        else if (status_phase[5]) record_word <= {29'b0, time_state};
+        else                      record_word <= status_record[127:96];
     end
 
     for (genvar i = 11; i < 16; i++) begin : g_frame_header_unused
@@ -401,7 +419,7 @@ module ocm_eth_packetizer (
     logic [8:0]  flags_address;
     logic [31:0] flags_word;
     logic        flags_flush;
-    logic [2:0]  flags_position;
+    logic [7:0]  flags_slot;
 
     // Finish stage, one cycle ahead of the buffer write
     logic        finish_write;
@@ -419,8 +437,7 @@ module ocm_eth_packetizer (
 
     logic [2:0]  sum_index;
 
-    assign flags_position = point_index[2:0];
-    assign sum_index      = 3'(step - STEP_SUMS);
+    assign sum_index = 3'(step - STEP_SUMS);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -461,6 +478,7 @@ module ocm_eth_packetizer (
             point_address          <= '0;
             flags_address          <= '0;
             flags_word             <= '0;
+            flags_slot             <= '0;
             flags_or               <= '0;
             payload_length         <= '0;
             udp_length             <= '0;
@@ -547,6 +565,7 @@ module ocm_eth_packetizer (
                         point_address   <= POINT_BASE;
                         flags_address   <= POINT_BASE + payload[35:27];
                         flags_word      <= '0;
+                        flags_slot      <= 8'b1000_0000;
                         flags_or        <= '0;
                         sum_clear       <= 1'b1;
                         if (payload[35:27] == '0) state <= FLAGS_TAIL;
@@ -562,9 +581,12 @@ module ocm_eth_packetizer (
                         udp_add        <= 1'b1;
                         buffer_address <= {write_buffer, point_address};
                         buffer_data    <= payload[31:0];
-                        flags_word[{~flags_position, 2'b00} +: 4] <= payload[35:32];
+                        for (int i = 0; i < 8; i++) begin
+                            if (flags_slot[i]) flags_word[4*i +: 4] <= payload[35:32];
+                        end
+                        flags_slot     <= {flags_slot[0], flags_slot[7:1]};
                         flags_or       <= flags_or | payload[35:32];
-                        flags_flush    <= flags_position == 3'd7 || point_index == last_index;
+                        flags_flush    <= flags_slot[0] || point_index == last_index;
                         point_index    <= point_index + 1'b1;
                         point_address  <= point_address + 1'b1;
                         if (point_index == last_index) state <= FLAGS_TAIL;

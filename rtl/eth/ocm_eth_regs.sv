@@ -95,6 +95,38 @@ module ocm_eth_regs (
         assign read_word[i] = '0;
     end
 
+    // Read select in two stages
+    // Four 8-to-1 selects are registered first and the group a cycle later,
+    // so a read answers two cycles after its strobe. A single 32-to-1 select
+    // from the bridge address over counters spread across the unit limited
+    // eth_clk on the full device.
+    logic [31:0] read_group [4];
+    logic [1:0]  read_group_select;
+    logic        read_in_range;
+    logic        read_next;
+
+    always_ff @(posedge clk) begin
+        if (reg_read) begin
+            for (int group = 0; group < 4; group++) begin
+                read_group[group] <= read_word[{group[1:0], reg_address[2:0]}];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_next         <= 1'b0;
+            read_in_range     <= 1'b0;
+            read_group_select <= '0;
+        end else begin
+            read_next <= reg_read;
+            if (reg_read) begin
+                read_in_range     <= reg_address[11:5] == '0;
+                read_group_select <= reg_address[4:3];
+            end
+        end
+    end
+
     // Receive counters
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -152,9 +184,7 @@ module ocm_eth_regs (
                 endcase
             end
 
-            if (reg_read) begin
-                reg_read_data <= (reg_address[11:5] == '0) ? read_word[reg_address[4:0]] : '0;
-            end
+            if (read_next) reg_read_data <= read_in_range ? read_group[read_group_select] : '0;
         end
     end
 

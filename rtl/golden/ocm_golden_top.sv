@@ -107,7 +107,7 @@ module ocm_golden_top (
     // ctl registers, IMAGE reads 1
     // ------------------------------------------------------------------------
 
-    ocm_ctl_regs #(.GOLDEN(1'b1)) u_ctl_regs (
+    ocm_ctl_regs #(.GOLDEN(1'b1), .VERSION(8'h01)) u_ctl_regs (
         .clk                 (ctl_clk),
         .rst                 (ctl_rst),
         .reg_write           (reg_write[CTL]),

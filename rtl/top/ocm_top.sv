@@ -123,8 +123,8 @@ module ocm_top #(
     localparam int DOMAINS = 6;
     localparam int CTL = 0, DSP = 1, SRAM = 2, ETH = 3, FIT = 4, FLASH = 5;
 
-    // dsp blocks answer two cycles after their strobe
-    localparam logic [4*DOMAINS-1:0] RESPONSE_DELAYS = {4'd1, 4'd1, 4'd1, 4'd1, 4'd2, 4'd1};
+    // dsp and eth blocks answer two cycles after their strobe
+    localparam logic [4*DOMAINS-1:0] RESPONSE_DELAYS = {4'd1, 4'd1, 4'd2, 4'd1, 4'd2, 4'd1};
 
     logic                  spi_miso_out, spi_miso_enable;
     logic [DOMAINS-1:0]    target_clk, target_rst;
@@ -215,7 +215,7 @@ module ocm_top #(
         .dst_pulse (sweep_dropped_ctl)
     );
 
-    ocm_ctl_regs u_ctl_regs (
+    ocm_ctl_regs #(.VERSION(8'h02)) u_ctl_regs (
         .clk                 (ctl_clk),
         .rst                 (ctl_rst),
         .reg_write           (reg_write[CTL]),
@@ -476,7 +476,7 @@ module ocm_top #(
     logic [46:0]  fit_job_data;
     logic [19:0]  fit_read_address;
     logic [35:0]  fit_data;
-    logic [383:0] fit_result_words;
+    logic [415:0] fit_result_words;
     logic [3:0]  sweep_done_slot;
     logic [37:0] stream_data;
 

@@ -40,7 +40,7 @@ module tb_eth_rx;
     logic         status_toggle     = 1'b0;
     logic [191:0] status_words      = '0;
     logic         fit_result_toggle = 1'b0;
-    logic [383:0] fit_result_words  = '0;
+    logic [415:0] fit_result_words  = '0;
     logic         reg_write = 1'b0;
     logic         reg_read  = 1'b0;
     logic [11:0]  reg_address = '0;
@@ -229,6 +229,7 @@ module tb_eth_rx;
         reg_address = address;
         @(negedge eth_clk);
         reg_read    = 1'b0;
+        @(negedge eth_clk);
         value       = reg_read_data;
     endtask
 
@@ -240,7 +241,7 @@ module tb_eth_rx;
     // 2 ns                    wait
     // 3 address value         register write
     // 4 delay_ns length_ns    eth reset after a delay, in parallel
-    // 5 words x 12            fit result and toggle
+    // 5 words x 13            fit result and toggle
     // 6 packets               spectrum packets into the stream
     // 7                       wait until the receive queue has drained
     // 8 ns                    clock stop length for the next stops
@@ -317,7 +318,7 @@ module tb_eth_rx;
                     eth_reset_later(value_ns, length_ns);
                 end
                 5: begin
-                    for (int i = 0; i < 12; i++) begin
+                    for (int i = 0; i < 13; i++) begin
                         fields = $fscanf(file, " %h", fit_word);
                         fit_result_words[32*i +: 32] = fit_word;
                     end

@@ -305,7 +305,7 @@ module tb_regpath_x;
         .out_sync ({step_done_ctl, pll_b_locked_ctl, pll_a_locked_ctl})
     );
 
-    ocm_ctl_regs u_ctl_regs (
+    ocm_ctl_regs #(.VERSION(8'h02)) u_ctl_regs (
         .clk                 (ctl_clk),
         .rst                 (ctl_rst),
         .reg_write           (reg_write[0]),
@@ -635,7 +635,7 @@ module tb_regpath_x;
         #(20 * US);
 
         // ctl domain
-        read_expect(0, 12'h000, 32'h4F43_4D01);
+        read_expect(0, 12'h000, 32'h4F43_4D02);
         read_expect(0, 12'h00F, 32'h0000_0000);
         write_expect(0, 12'h00F, 32'h1234_5678, 8'hA1);
         read_expect(0, 12'h00F, 32'h1234_5678);

@@ -1281,11 +1281,10 @@ Row, side    Site        Use                                          Used
 ===========  ==========  ===========================================  ==========
 R10 left     MULT18X18D  Fit 4                                        4 of 28
 R10 right    MULT18X18D  Y image correction 6, Y power 4              10 of 24
-R34 left     MULT18X18D  X filter 1, X FFT 17, X image correction 6,  28 of 28
-                         X power 4
-R34 right    MULT18X18D  Y filter 8, Y FFT 12                         20 of 24
-R58 left     MULT18X18D  X filter 15, X FFT 11                        26 of 28
-R58 right    MULT18X18D  Y filter 8, Y FFT 16                         24 of 24
+R34 left     MULT18X18D  X FFT 17, X image correction 6, X power 4    27 of 28
+R34 right    MULT18X18D  Y filter 9, Y FFT 11                         20 of 24
+R58 left     MULT18X18D  X filter 16, X FFT 11                        27 of 28
+R58 right    MULT18X18D  Y filter 7, Y FFT 17                         24 of 24
 R22 left     DP16KD      X power 12, stitcher 3, fit 4, flash 1       20 of 28
 R22 right    DP16KD      Y image correction 4, Y power 12,            24 of 24
                          stitcher 4, Ethernet 4

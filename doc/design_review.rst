@@ -355,11 +355,11 @@ of every covering test.
        (``PIOB.BASE_TYPE OUTPUT_LVCMOS25`` at H28 in run 10, seed 4), so
        the image drives MDIO instead of leaving it to the pull-up.
      - minor
-     - Not fixed in this image. No MDIO master exists and ``phy_mdc`` is
-       held low, so the PHY never drives MDIO and nothing contends. The
-       fix is an explicit bidirectional buffer with its output disabled
-       at the top level.
-     - none; found in the routed configuration of run 10
+     - Not fixed in release 1.0, where no MDIO master exists and
+       ``phy_mdc`` is held low, so nothing contends. In release 1.1 the pad
+       is an explicit bidirectional buffer (BB) with its output disabled,
+       and the pin check fails on a ``phy_mdio`` pad built as an output.
+     - ``tests/test_pins.py`` (``mdio_constant.sv``, ``mdio_enabled.sv``)
 
 Release 1.1
 ===========

@@ -75,7 +75,8 @@ Inside every domain the bridge drives a local bus: one-cycle ``reg_write``
 or ``reg_read`` strobes with ``reg_address[11:0]`` and
 ``reg_write_data[31:0]``. The block answers with ``reg_read_data[31:0]``
 and ``reg_refused`` on the next cycle, except in the dsp domain, whose
-sequencer registers its address decode and answers two cycles after the
+sequencer registers its address decode, and the eth domain, whose read
+select is registered in two stages. Both answer two cycles after the
 strobe. Unused addresses read as zero and ignore writes.
 
 2.2  ctl Domain (0)

@@ -992,10 +992,10 @@ against the model on the evaluation channels and on invalid sweeps.
 8.4  Fit Time
 -------------
 
-A valid fit of a 1,024-step sweep of 32 points takes 47,222,602 fit_clk
-cycles (630 ms) by the issue delays of the program, and 47,222,981 in a
-testbench whose SRAM answers after 20 cycles and accepts three requests in
-four. The 16 passes take 24 to 170 cycles a point, 1,441 in all, because
+A valid fit of a 1,024-step sweep of 32 points takes 47,222,674 fit_clk
+cycles (630 ms) by the issue delays of the program, and 47,222,978 in the
+unit testbench, whose SRAM answers after 16 cycles (``test_fit_rate``).
+The imbalance adds 72 cycles to release 1.0, most of them the division. The 16 passes take 24 to 170 cycles a point, 1,441 in all, because
 each point's operations mostly wait on one another through the 6-cycle
 latency. The SRAM is not the limit, since a point needs two reads. The time
 depends only on the size of the sweep and on where an invalid result ends
@@ -1008,18 +1008,19 @@ frames take about 9 s).
 The imbalance must not grow the fit unit by more than a tenth, so it adds
 no hard block. The limits are given in the following table, from the fit
 unit of the synthesized netlist of release 1.0 (run 10) and the fit time of
-section 8.4 by the issue delays of the program. ``make implement`` checks
+section 8.4 by the issue delays of the program. The release 1.1 column is
+that of ``make fit-growth`` on commit 5b57a49. ``make implement`` checks
 the synthesized counts with ``scripts/check_fit_growth.py``.
 
-===================  ============  =============
-Item                 Release 1.0   Limit
-===================  ============  =============
-LUT4                 5,430         5,973
-Flip-flops           3,951         4,346
-EBR                  4             4
-MULT18X18D           4             4
-Fit time, cycles     47,222,602    51,944,862
-===================  ============  =============
+===================  ============  ============  =============
+Item                 Release 1.0   Release 1.1   Limit
+===================  ============  ============  =============
+LUT4                 5,430         5,550         5,973
+Flip-flops           3,951         4,054         4,346
+EBR                  4             4             4
+MULT18X18D           4             4             4
+Fit time, cycles     47,222,602    47,222,674    51,944,862
+===================  ============  ============  =============
 
 9  Resets
 =========

@@ -33,13 +33,15 @@ Test command: `make ci`
 `make ci` lints the whole image and the golden image (Verilator `-Wall` and
 Icarus), runs every test file in parallel beside synthesis, then checks the
 pinout against the netlist, packs the design for the device, checks every
-clock crossing and checks the clock, reset, bank and floorplan tables of
-the specification against the netlist. The last line it prints is the test
+clock crossing, checks the clock, reset, bank and floorplan tables of
+the specification against the netlist, and checks the fit unit's share of
+the netlist and its fit time against the growth limits of specification
+section 8.5 (`make fit-growth`). The last line it prints is the test
 total. Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make full` | synthesis, then place and route on four seeds side by side with the multipliers and block RAMs bound by chain (`flow/place_hard.py`) |
+| `make full` | synthesis, then place and route on four seeds side by side with the multipliers and block RAMs bound by chain (`flow/place_hard.py`); a seed still running after `PNR_LIMIT` minutes (120) is stopped, and every seed is reported in one table (`build/pnr/seeds.md`), the target failing unless the committed seed and one other meet every clock with hold |
 | `make cdc-routed SEED=n` | bounds the routed delay of every clock crossing of seed n |
 | `make handoff-routed SEED=n` | checks the routed hard blocks of seed n against the floorplan table |
 | `make ooc` | places and routes each unit alone on three seeds with a third of margin on every clock |

@@ -1269,8 +1269,8 @@ sites are light grey.
 
 .. figure:: floorplan.png
 
-   Multipliers and EBRs as bound on the netlist of 5f82841 and placed in
-   run 10, seed 4
+   Multipliers and EBRs as bound on the netlist of 5b57a49 and placed in
+   run 11, seed 4
 
 The blocks are bound as given in the following table, and R82 is left
 empty. ``scripts/check_handoff.py`` binds the synthesized netlist in CI and
@@ -1335,7 +1335,8 @@ Test                                               Covers                       
                                                    float rounding, point window
 ``test_demos.py``                                  stepped tone, noise over frames, calibration    CI
 ``test_fit.py``                                    fit model order, tables, bad points, accuracy   CI
-``test_pins.py``                                   pinout against the netlist and the device       CI
+``test_pins.py``                                   pinout against the netlist and the device,      CI
+                                                   MDIO pad direction, golden pinout
 ``test_unit_bridge.py``                            bridge reset, no replay of a held request,      CI
                                                    a six-cycle response delay, delay 0 stopped at
                                                    elaboration

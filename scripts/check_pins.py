@@ -187,9 +187,14 @@ def pad_direction(module, name):
     return "input", "nothing drives it"
 
 
-def check_directions(module, top=TOP):
+def check_directions(module, top=TOP, located=None):
+    # A released pad is checked where the constraint file places it; a top
+    # that does not use the pad (the golden image) places none, and a
+    # placed pad that the netlist lacks is a fault
     faults = []
     for name, allowed in RELEASED_PADS.items():
+        if located is not None and name not in located:
+            continue
         direction, reason = pad_direction(module, name)
         if direction is None:
             faults.append((None, "%s is not a port of %s" % (name, top)))
@@ -405,7 +410,8 @@ def main():
         print("check_pins: %s" % error, file=sys.stderr)
         return 2
 
-    faults = check(args.lpf, ports, balls, args.top, nets) + check_directions(module, args.top)
+    located = set(parse_lpf(args.lpf).locate)
+    faults = check(args.lpf, ports, balls, args.top, nets) + check_directions(module, args.top, located)
     for number, message in faults:
         where = "%s:%d" % (args.lpf, number) if number else args.lpf
         print("%s: %s" % (where, message), file=sys.stderr)

@@ -8,8 +8,8 @@ import json
 import os
 import sys
 
-# Row order of the clock columns
-CLOCK_ORDER = ("dsp_clk", "eth_clk", "sram_clk", "fit_clk", "ctl_clk", "adc_clk", "rgmii_rxc")
+# Row order of the clock rows; the SRAM clock net is sram_clock
+CLOCK_ORDER = ("dsp_clk", "eth_clk", "sram_clock", "fit_clk", "ctl_clk", "adc_clk", "rgmii_rxc")
 
 
 def clock_key(name):

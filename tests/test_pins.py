@@ -204,3 +204,50 @@ def test_pin_table_current(tmp_path):
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stderr
     assert out.read_text() == DOC.read_text(), "doc/pins.rst is stale, rerun scripts/pin_table.py"
+
+
+def without_mdio(work):
+    # The ports of the production top less phy_mdio, as the golden top
+    # leaves the MDIO pad out
+    text = PORTS_SV.replace("  inout  wire         phy_mdio,\n", "").replace(MDIO_PAD, "")
+    assert "phy_mdio" not in text
+    (work / "ocm_top.sv").write_text(text)
+    env = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
+    result = subprocess.run([tool("yosys"), "-q", "-p",
+                             "read_slang ocm_top.sv; synth_ecp5 -top ocm_top -json ocm_top.json"],
+                            cwd=work, env=env, capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return work / "ocm_top.json"
+
+
+def test_top_without_mdio_pad(tmp_path):
+    # A top that does not use the released pad passes when its constraint
+    # file places no such pad, and fails when the file places it
+    netlist = without_mdio(tmp_path)
+    lpf = tmp_path / "no_mdio.lpf"
+    lpf.write_text("".join(line for line in LPF.read_text().splitlines(keepends=True)
+                           if '"phy_mdio"' not in line))
+    result = run_check(lpf, netlist)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.stdout.strip() == "check_pins: %d port bits placed, no faults" % (PORT_BITS - 1)
+    result = run_check(LPF, netlist)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "phy_mdio is not a port of ocm_top" in result.stderr
+
+
+def test_golden_pinout(tmp_path):
+    # The golden image's own constraint file against its synthesized top,
+    # as make golden checks it before place and route
+    rtl = sorted(str(path) for path in (ROOT / "rtl" / "lib").glob("*.sv"))
+    rtl += sorted(str(path) for path in (ROOT / "rtl").glob("*/*.sv") if path.parent.name != "lib")
+    datdir = subprocess.run([tool("yosys-config"), "--datdir"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    env = dict(os.environ, TMPDIR="/tmp", TERM="xterm", OCM_TOP="ocm_golden_top", OCM_OUT=str(tmp_path),
+               OCM_SOURCES=" ".join([os.path.join(datdir, "ecp5", "cells_bb.v")] + rtl))
+    result = subprocess.run([tool("yosys"), "-q", "-c", str(ROOT / "flow" / "synth.tcl")],
+                            cwd=ROOT, env=env, capture_output=True, text=True, timeout=900)
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    netlist = tmp_path / "ocm_golden_top.json"
+    result = run_check(ROOT / "constraints" / "golden.lpf", netlist, "--top", "ocm_golden_top")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "no faults" in result.stdout

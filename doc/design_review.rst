@@ -429,3 +429,45 @@ table, with those found later while it was built.
      - None in the RTL. The behaviour is consistent, and section 6.2 now
        states it.
      - ``test_unit_meetings.py::test_fit_request_against_completion``
+   * - S19
+     - Router1 did not finish seeds 1 and 2 of run 10 (480 and 161,759 arcs
+       still to route after 113 and 100 minutes), nor seeds 2 and 3 of run
+       08. Router2's heatmaps of the same placements keep their overuse
+       from iteration 30 on in two small areas: the packetizer, time base
+       and Ethernet registers at X83 to X90, Y17 to Y23, whose 16-to-1 and
+       8-to-1 record word selects, time-slot buffer reads and register
+       read select converge on a few tiles, and the fit core's operand
+       selects at X26 to X37, Y17 to Y36.
+     - serious
+     - The record word selects are gone (row P1: ``fit_held`` turns as the
+       record and the status record shifts), and the Ethernet register read
+       takes two cycles. Router1 is kept, since router2 finished every seed
+       but missed four clocks. ``make full`` stops a seed at ``PNR_LIMIT``
+       minutes and counts it as a miss. Run 11 routed all four seeds
+       and met every clock on each, but seeds 1 and 3 spent 76 and 50
+       minutes on their last arcs; router2's heatmaps of those placements
+       put the remaining overuse on the fit unit's LO table, 1,024
+       flip-flops with a 32-to-1 read select, which is the next fix.
+     - ``runs/router-01/record.md``, ``runs/pnr-11-full/record.md``,
+       ``tests/test_pnr_seeds.py``
+   * - S20
+     - The MDIO direction check added to the pin check asked every top for
+       ``phy_mdio``. The golden top has no MDIO pad, so ``make golden``
+       stopped in its pin check ("phy_mdio is not a port of
+       ocm_golden_top") on the first release run of 1.1, and no CI test
+       built the golden pinout.
+     - minor
+     - The check applies where the constraint file places the pad, and CI
+       checks the golden pinout against its synthesized top.
+     - ``test_pins.py::test_golden_pinout``,
+       ``::test_top_without_mdio_pad``; ``runs/pnr-11-full/record.md``
+   * - S21
+     - ``dsp_rst`` is one flip-flop that drives 3,309 loads through fabric
+       routing. With the record selects gone it limits dsp_clk on seeds 2,
+       3 and 4 of run 11, 7.04 to 7.30 ns of routing to the far corner of
+       the Y chain's FFT, and leaves 0.3 MHz on seed 3 (125.3 MHz).
+     - minor
+     - None in release 1.1, where every seed meets dsp_clk. A registered
+       copy of the reset per chain and unit, or the reset on a global net,
+       is the next fix.
+     - ``runs/pnr-11-full/record.md``

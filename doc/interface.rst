@@ -869,7 +869,7 @@ Figure                         Value        Source
 default master SPI clock       2.4 MHz      sysCONFIG Usage Guide (assumed)
 configuration clock            38.8 MHz     section 5.1
 clock tolerance                +-15 %       assumed, as the OSCG of ctl_clk
-production bitstream           1,472,125 B  run 10 seed 4, compressed
+production bitstream           1,472,271 B  run 11 seed 4, compressed
 golden bitstream               300,461 B    golden image, compressed
 bytes read before the change   313          lead-in, file header, commands
 =============================  ===========  ================================

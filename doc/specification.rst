@@ -1341,9 +1341,9 @@ Test                                               Covers                       
                                                    a six-cycle response delay, delay 0 stopped at
                                                    elaboration
 ``test_unit_capture.py``                           clock monitor, restart sequence, supervisor     CI
-                                                   against its status inputs, training, eyes split
-                                                   at a word change, a narrow eye refused, a whole
-                                                   eye chosen over a cut one
+                                                   against its status inputs, training, eyes
+                                                   split at a word change, a narrow eye refused,
+                                                   a whole eye chosen over a cut one
 ``test_unit_pfb.py``                               filter against the model, clean marks           CI
 ``test_unit_fft.py``                               FFT against the model, a frame whose only       CI
                                                    saturation is the last -j turn
@@ -1439,7 +1439,8 @@ Test                                               Covers                       
 ``test_hold_check.py``                             the hold check fires on a design built to       CI
                                                    violate hold
 ``test_pnr_seeds.py``                              seed table of a full run, the release rule,     CI
-                                                   stopped seeds with router1 and router2 progress
+                                                   stopped seeds with router1 and router2
+                                                   progress
 ``test_ooc_report.py``                             the out-of-context summary and its failure      CI
                                                    rules
 ``test_stage.py``                                  content-hash stages, kept failed stages         CI

@@ -20,8 +20,8 @@ seeds 1 to 4 side by side with the other release runs (load 12 to 19 on
 `git diff d5650be -- constraints/ocm.lpf` shows one added line, the
 timing constraint `FREQUENCY NET "ctl_clk" 71.3 MHz` with its comment
 (a32aef9), and the file is unchanged since run 10. The pin check of
-`make ci` confirms every pad's site, bank, standard and direction against
-the netlist.
+`make ci` checks the pinout against the netlist and the device's package
+and banks, and the direction of the MDIO pad.
 
 ## Cause and Fix
 
@@ -69,8 +69,8 @@ router, most of it in the last few arcs: seed 1 was under 2,000 arcs
 still to route after 24 minutes and took 76 more for them, seed 3 was at
 13 arcs after 31 minutes and took 50 more for those. Seed 1 ended 9
 minutes before the limit, so a seed of another placement may still be
-stopped; the section on seed 1 below gives where the router spends that
-time.
+stopped; the section on where the router spends its time, below, gives
+the cause.
 
 The figures against run 10 are given below; run 10 finished seeds 3 and
 4 only.
@@ -169,14 +169,19 @@ On seeds 1 and 2 it did not converge: the overused wires fell to 8 by
 iteration 125 and to 56 by iteration 43, then grew again to 2,722 and
 2,499 by iterations 369 and 234, when the hour stopped both.
 
-Summed from iteration 30 on, the overuse sits in one area on every seed,
-given in the following table.
+Summed over iterations 30 to 150, before the overuse of seeds 1 and 2
+grew again (iterations 30 to 96, its last, on seed 3), the overuse sits mostly in
+one area, given in the following table.
 
-| Seed | Router2 iterations | Share of overuse at X3 to X12, Y3 to Y10 | Nets most often overused |
+| Seed | Iterations summed | Share of overuse at X3 to X12, Y3 to Y10 | Nets most often overused |
 |---|---:|---:|---|
-| 1 | 302 | 57 % | fit LO table read select (`u_fit.job_slot` decodes), `fit_rst`, fit register write data |
-| 2 | 168 | 55 % | the same |
-| 3 | 67 | 51 % | the same, the bridge's register address |
+| 1 | 121 | 67 % | fit LO table read select (`u_fit.job_slot` decodes), LO table words |
+| 2 | 121 | 58 % | the same, `fit_rst`, fit register write data |
+| 3 | 67 | 48 % | the same, the bridge's register address |
+
+Over the whole of seeds 1 and 2, with the divergent iterations, the same
+area still holds 36 % and 35 % of the overuse, and the packetizer area of
+release 1.0 none.
 
 The tiles at X3 to X12, Y3 to Y10, the upper left corner of the die, hold
 915 cells of `u_fit.lo_word` on seed 2: the fit unit's LO table, 32 words

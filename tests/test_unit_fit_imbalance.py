@@ -190,7 +190,8 @@ BUNDLE_LINE = re.compile(r"^B (\d+) (\d+)((?: [0-9a-f]{8}){%d})$" % RESULT_WORDS
 
 def registers_simulator():
     files = [rtlsim.testbench("fit_regs")] + rtlsim.unit_sources("fit", "ocm_fit.sv")
-    return rtlsim.build_verilator("fit_regs", "tb_fit_regs", files)
+    return rtlsim.build_verilator("fit_regs", "tb_fit_regs", files,
+                                  includes=[rtlsim.TESTBENCHES / "tb_meet_common.svh"])
 
 
 def run_registers(name, jobs):

@@ -20,6 +20,7 @@ from model.channel import Channel, generate, sweep_plan  # noqa: E402
 from model.fit_model import fit  # noqa: E402
 
 ROOT = rtlsim.ROOT
+COMMON = rtlsim.TESTBENCHES / "tb_meet_common.svh"
 
 
 def run(binary, name, test, **plusargs):
@@ -77,7 +78,7 @@ HELD, NEW = 1, 2
 def stitcher():
     files = ([rtlsim.testbench("meet_stitch"), ROOT / "tb" / "top" / "sram_model.sv"]
              + rtlsim.unit_sources("stitch", "ocm_stitcher.sv"))
-    return rtlsim.build_verilator("meet/stitch", "tb_meet_stitch", files)
+    return rtlsim.build_verilator("meet/stitch", "tb_meet_stitch", files, includes=[COMMON])
 
 
 def completion_rows(lines, kind):
@@ -115,7 +116,7 @@ def test_stream_check_sees_a_planted_fault():
     files = ([rtlsim.testbench("meet_stitch"), ROOT / "tb" / "top" / "sram_model.sv"] + rtlsim.cell_models()
              + sorted((ROOT / "rtl" / "lib").glob("*.sv"))
              + planted("stream", "stitch", "ocm_stitch_slots.sv", "!stream_free || auto_start ||", "!stream_free ||"))
-    binary = rtlsim.build_verilator("meet/stitch_planted", "tb_meet_stitch", files)
+    binary = rtlsim.build_verilator("meet/stitch_planted", "tb_meet_stitch", files, includes=[COMMON])
     try:
         problems = stream_problems(run(binary, "planted", "stream"))
     except pytest.fail.Exception as failure:
@@ -231,7 +232,7 @@ RESULT_LINE = ("R", "G", "A", "Q")
 @pytest.fixture(scope="module")
 def fit_unit():
     files = [rtlsim.testbench("meet_fit")] + rtlsim.unit_sources("fit", "ocm_fit.sv")
-    return rtlsim.build_verilator("meet/fit", "tb_meet_fit", files)
+    return rtlsim.build_verilator("meet/fit", "tb_meet_fit", files, includes=[COMMON])
 
 
 def fit_sweeps():
@@ -390,7 +391,7 @@ TYPE_SPECTRUM, TYPE_FIT, TYPE_STATUS = 1, 2, 3
 def registers():
     files = ([rtlsim.testbench("meet_regs"), ROOT / "rtl" / "ctl" / "ocm_ctl_regs.sv"]
              + rtlsim.unit_sources("eth", "ocm_eth_packetizer.sv"))
-    return rtlsim.build_verilator("meet/regs", "tb_meet_regs", files)
+    return rtlsim.build_verilator("meet/regs", "tb_meet_regs", files, includes=[COMMON])
 
 
 def packets_by_trial(lines):
@@ -463,7 +464,7 @@ def test_replace_check_sees_a_planted_fault():
              + sorted((ROOT / "rtl" / "lib").glob("*.sv"))
              + planted("replace", "eth", "ocm_eth_packetizer.sv", "!fit_go && !(state == STATUS && is_fit);",
                        "!fit_go;"))
-    binary = rtlsim.build_verilator("meet/regs_planted", "tb_meet_regs", files)
+    binary = rtlsim.build_verilator("meet/regs_planted", "tb_meet_regs", files, includes=[COMMON])
     problems = replace_problems(run(binary, "planted", "replace"))
     print("\n".join(problems))
     assert any("fit packets" in text for text in problems), problems
@@ -574,7 +575,7 @@ def test_reply_while_transmitter_off(ethernet):
 def capture_unit():
     files = ([rtlsim.testbench("meet_capture"), ROOT / "tb" / "models" / "adc_model.sv"]
              + rtlsim.unit_sources("capture", "ocm_capture.sv"))
-    return rtlsim.build_verilator("meet/capture", "tb_meet_capture", files)
+    return rtlsim.build_verilator("meet/capture", "tb_meet_capture", files, includes=[COMMON])
 
 
 def lane_trims(text):

@@ -14,12 +14,6 @@ module tb_fit_regs;
 
     logic                        clk = 1'b0;
     logic                        rst = 1'b1;
-    logic                        reg_write = 1'b0;
-    logic                        reg_read = 1'b0;
-    logic [11:0]                 reg_address = '0;
-    logic [31:0]                 reg_write_data = '0;
-    logic [31:0]                 reg_read_data;
-    logic                        reg_refused;
     logic                        job_update = 1'b0;
     logic [46:0]                 job_data = '0;
     logic                        job_ready;
@@ -32,28 +26,11 @@ module tb_fit_regs;
     logic                        result_toggle;
     logic [32*RESULT_WORDS-1:0]  result_words;
 
-    ocm_fit dut (
-        .clk            (clk),
-        .rst            (rst),
-        .link_rst       (1'b0),
-        .reg_write      (reg_write),
-        .reg_read       (reg_read),
-        .reg_address    (reg_address),
-        .reg_write_data (reg_write_data),
-        .reg_read_data  (reg_read_data),
-        .reg_refused    (reg_refused),
-        .job_update     (job_update),
-        .job_data       (job_data),
-        .job_ready      (job_ready),
-        .job_done       (job_done),
-        .read_valid     (read_valid),
-        .read_ready     (read_ready),
-        .read_address   (read_address),
-        .data_valid     (data_valid),
-        .data           (data),
-        .result_toggle  (result_toggle),
-        .result_words   (result_words)
-    );
+`define TB_BUS_ONLY
+    `include "tb_meet_common.svh"
+`undef TB_BUS_ONLY
+
+    ocm_fit dut (.*, .link_rst (1'b0));
 
     // 75 MHz
     always #6.667 clk = ~clk;

@@ -35,25 +35,7 @@ module tb_meet_capture;
         .sample_index (sample_index)
     );
 
-    ocm_capture dut (
-        .adc_dclk         (adc_dclk),
-        .adc_frame        (adc_frame),
-        .adc_data         (adc_data),
-        .dsp_clk          (dsp_clk),
-        .dsp_rst          (dsp_rst),
-        .lane_trim        (lane_trim),
-        .fifo_read        (fifo_read),
-        .fifo_data        (fifo_data),
-        .fifo_empty       (fifo_empty),
-        .capture_ready    (capture_ready),
-        .capture_training (capture_training),
-        .capture_fault    (capture_fault),
-        .epoch_count      (epoch_count),
-        .fault_count      (fault_count),
-        .clock_rate       (clock_rate),
-        .frame_tap        (frame_tap),
-        .word_offset      (word_offset)
-    );
+    ocm_capture dut (.*);
 
     always #4000 dsp_clk = ~dsp_clk;
 
@@ -65,13 +47,7 @@ module tb_meet_capture;
         always @* lane_tap[lane] = dut.u_io.gen_lane[lane].u_delay.tap;
     end
 
-    int     errors = 0;
-    integer out_file = 0;
-
-    task automatic fail(input string text);
-        errors = errors + 1;
-        if (errors <= 30) $display("tb: error %s at %0t ps", text, $time);
-    endtask
+    `include "tb_meet_common.svh"
 
     // ========================================================================
     // Steps
@@ -122,12 +98,8 @@ module tb_meet_capture;
     localparam logic [55:0] TRIM_TAKEN   = (56'h7E << 7) | (56'd1 << 21);
     localparam logic [55:0] TRIM_LATE    = 56'd3 << 49;
 
-    string out_name;
-
     initial begin
-        if (!$value$plusargs("out=%s", out_name)) $fatal(1, "tb: error no +out");
-        out_file = $fopen(out_name, "w");
-        if (out_file == 0) $fatal(1, "tb: error cannot open %s", out_name);
+        open_output();
 
         #1;
         dsp_rst = 1'b1;

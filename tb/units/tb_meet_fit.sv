@@ -21,16 +21,14 @@ module tb_meet_fit;
 
     always #6667 clk = ~clk;
 
+`define TB_HOST_CLOCK clk
+    `include "tb_meet_common.svh"
+`undef TB_HOST_CLOCK
+
     // ========================================================================
     // Unit
     // ========================================================================
 
-    logic         reg_write = 1'b0;
-    logic         reg_read  = 1'b0;
-    logic [11:0]  reg_address = '0;
-    logic [31:0]  reg_write_data = '0;
-    logic [31:0]  reg_read_data;
-    logic         reg_refused;
     logic         job_update = 1'b0;
     logic [46:0]  job_data = '0;
     logic         job_ready, job_done;
@@ -42,34 +40,10 @@ module tb_meet_fit;
     logic [32*WORDS-1:0] result_words;
 
     ocm_fit dut (
-        .clk            (clk),
-        .rst            (rst),
-        .link_rst       (1'b0),
-        .reg_write      (reg_write),
-        .reg_read       (reg_read),
-        .reg_address    (reg_address),
-        .reg_write_data (reg_write_data),
-        .reg_read_data  (reg_read_data),
-        .reg_refused    (reg_refused),
-        .job_update     (job_update),
-        .job_data       (job_data),
-        .job_ready      (job_ready),
-        .job_done       (job_done),
-        .read_valid     (read_valid),
-        .read_ready     (1'b1),
-        .read_address   (read_address),
-        .data_valid     (data_valid),
-        .data           (data),
-        .result_toggle  (result_toggle),
-        .result_words   (result_words)
+        .*,
+        .link_rst   (1'b0),
+        .read_ready (1'b1)
     );
-
-    int errors = 0;
-
-    function automatic void fail(input string text);
-        errors = errors + 1;
-        if (errors <= 30) $display("tb: error %s at %0t ps", text, $time);
-    endfunction
 
     // ========================================================================
     // SRAM
@@ -104,33 +78,8 @@ module tb_meet_fit;
     end
 
     // ========================================================================
-    // Host side
+    // Job port
     // ========================================================================
-    // Every action is set 1 ps after a falling edge and taken by the next
-    // rising edge. Values read there are those the rising edge acts on.
-
-    task automatic next_cycle();
-        @(negedge clk);
-        #1;
-    endtask
-
-    task automatic write_register(input logic [11:0] address, input logic [31:0] value);
-        next_cycle();
-        reg_write      = 1'b1;
-        reg_address    = address;
-        reg_write_data = value;
-        next_cycle();
-        reg_write = 1'b0;
-    endtask
-
-    task automatic read_register(input logic [11:0] address, output logic [31:0] value);
-        next_cycle();
-        reg_read    = 1'b1;
-        reg_address = address;
-        next_cycle();
-        reg_read = 1'b0;
-        value    = reg_read_data;
-    endtask
 
     // The sram side sends its bundle all the time; one update arms the
     // port after a reset, and a changed toggle starts a job
@@ -159,7 +108,6 @@ module tb_meet_fit;
     // asserted and the cycle at which FIT_RESULT + read_word is read, each
     // -1 for none
 
-    integer out_file = 0;
     logic   result_seen;
     longint result_cycle;
     logic [32*WORDS-1:0] words_at_result;
@@ -177,10 +125,11 @@ module tb_meet_fit;
         longint      start;
         logic        toggle_before;
         logic [31:0] value, read_value;
+        logic        refused;
         int          waited;
 
-        write_register(12'h010 + 12'(slot), lo_start);
-        write_register(12'h020 + 12'(slot), lo_spacing);
+        write_register(12'h010 + 12'(slot), lo_start, refused);
+        write_register(12'h020 + 12'(slot), lo_spacing, refused);
         repeat (4) next_cycle();
 
         result_seen   = 1'b0;
@@ -203,13 +152,7 @@ module tb_meet_fit;
                 repeat (4) next_cycle();
                 break;
             end
-            if (read_at >= 0 && cycle == start + read_at) begin
-                reg_read    = 1'b1;
-                reg_address = FIT_RESULT + 12'(read_word);
-                next_cycle();
-                reg_read   = 1'b0;
-                read_value = reg_read_data;
-            end
+            if (read_at >= 0 && cycle == start + read_at) strobe_read(FIT_RESULT + 12'(read_word), read_value);
             if (result_seen && reset_at < 0 && (read_at < 0 || cycle > start + read_at)) break;
             if (waited >= 4_000_000) break;
             next_cycle();
@@ -255,7 +198,7 @@ module tb_meet_fit;
     // Run
     // ========================================================================
 
-    string  memory_name, jobs_name, out_name;
+    string  memory_name, jobs_name;
     integer jobs_file, fields;
     int     number, slot, sweep, steps, count, read_word;
     longint reset_at, read_at;

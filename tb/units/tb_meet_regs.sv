@@ -17,23 +17,13 @@ module tb_meet_regs;
 
     always #4000 clk = ~clk;
 
-    int errors = 0;
-
-    function automatic void fail(input string text);
-        errors = errors + 1;
-        if (errors <= 30) $display("tb: error %s at %0t ps", text, $time);
-    endfunction
-
     longint cycle = 0;
 
     always @(posedge clk) cycle = cycle + 1;
 
-    // Every action is set 1 ps after a falling edge and taken by the next
-    // rising edge
-    task automatic next_cycle();
-        @(negedge clk);
-        #1;
-    endtask
+`define TB_HOST_CLOCK clk
+    `include "tb_meet_common.svh"
+`undef TB_HOST_CLOCK
 
     // ========================================================================
     // Packetizer
@@ -59,34 +49,20 @@ module tb_meet_regs;
     logic [10:0]         frame_length;
 
     ocm_eth_packetizer u_packetizer (
-        .clk               (clk),
+        .*,
         .rst               (packet_rst),
-        .stream_read       (stream_read),
-        .stream_empty      (stream_empty),
-        .stream_data       (stream_data),
-        .stream_done       (stream_done),
         .sweep_done_toggle (1'b0),
         .sweep_done_slot   (4'd3),
-        .status_toggle     (status_toggle),
-        .status_words      (status_words),
         .fit_result_toggle (fit_toggle),
         .fit_result_words  (fit_words),
         .time_stamp        (64'(cycle)),
         .time_state        (3'd1),
         .second_start      (second_pulse),
-        .tx_control        (tx_control),
         .mac_source        (48'h0250_4F43_4D00),
         .mac_destination   (48'hFFFF_FFFF_FFFF),
         .ip_source         (32'hC0A8_0164),
         .ip_destination    (32'hC0A8_0101),
-        .udp_ports         (32'h1F90_1F90),
-        .buffer_write      (buffer_write),
-        .buffer_address    (buffer_address),
-        .buffer_data       (buffer_data),
-        .buffer_busy       (buffer_busy),
-        .frame_commit      (frame_commit),
-        .frame_buffer      (frame_buffer),
-        .frame_length      (frame_length)
+        .udp_ports         (32'h1F90_1F90)
     );
 
     // Frame buffers and a transmitter that frees a committed buffer after
@@ -99,7 +75,6 @@ module tb_meet_regs;
     int          send_cycles = 200;
     int          queue [$];
     longint      free_at [$];
-    integer      out_file = 0;
     int          packets = 0;
     int          sent_buffer;
 
@@ -168,10 +143,6 @@ module tb_meet_regs;
         second_pulse = 1'b1;
         next_cycle();
         second_pulse = 1'b0;
-    endtask
-
-    task automatic settle(input int cycles);
-        repeat (cycles) next_cycle();
     endtask
 
     task automatic drain();
@@ -279,11 +250,6 @@ module tb_meet_regs;
     // ========================================================================
 
     logic        time_rst = 1'b1;
-    logic        reg_write = 1'b0;
-    logic [11:0] reg_address = '0;
-    logic [31:0] reg_write_data = '0;
-    logic [31:0] reg_read_data;
-    logic        reg_refused;
     logic        seconds_load;
     logic [31:0] seconds_value, seconds;
     logic [29:0] nanoseconds;
@@ -293,22 +259,9 @@ module tb_meet_regs;
     logic [1:0]  eth_tx_control;
 
     ocm_eth_regs u_eth_regs (
-        .clk              (clk),
+        .*,
         .rst              (time_rst),
-        .reg_write        (reg_write),
-        .reg_read         (1'b0),
-        .reg_address      (reg_address),
-        .reg_write_data   (reg_write_data),
-        .reg_read_data    (reg_read_data),
-        .reg_refused      (reg_refused),
-        .mac_source       (mac_source),
-        .mac_destination  (mac_destination),
-        .ip_source        (ip_source),
-        .ip_destination   (ip_destination),
-        .udp_ports        (udp_ports),
         .tx_control       (eth_tx_control),
-        .seconds_load     (seconds_load),
-        .seconds_value    (seconds_value),
         .time_seconds     (seconds),
         .time_nanoseconds (nanoseconds),
         .time_state       ({acquiring, holdover, aligned}),
@@ -320,17 +273,9 @@ module tb_meet_regs;
     );
 
     ocm_eth_timebase #(.CYCLES_PER_SECOND(SECOND_CYCLES)) u_timebase (
-        .clk           (clk),
-        .rst           (time_rst),
-        .pps_in        (1'b0),
-        .seconds_load  (seconds_load),
-        .seconds_value (seconds_value),
-        .seconds       (seconds),
-        .nanoseconds   (nanoseconds),
-        .second_start  (second_start),
-        .aligned       (aligned),
-        .holdover      (holdover),
-        .acquiring     (acquiring)
+        .*,
+        .rst    (time_rst),
+        .pps_in (1'b0)
     );
 
     // Rising edge that starts the next second, seen at the falling edge
@@ -339,11 +284,8 @@ module tb_meet_regs;
     always @(negedge clk) if (!time_rst && u_timebase.new_second) rollover_cycle = cycle + 1;
 
     task automatic write_time(input logic [31:0] value);
-        reg_write      = 1'b1;
-        reg_address    = 12'h008;
-        reg_write_data = value;
-        next_cycle();
-        reg_write = 1'b0;
+        logic refused;
+        strobe_write(12'h008, value, refused);
     endtask
 
     task automatic wait_rollover();
@@ -408,7 +350,7 @@ module tb_meet_regs;
     logic        irq_n;
 
     ocm_ctl_regs u_ctl_regs (
-        .clk                 (clk),
+        .*,
         .rst                 (ctl_rst),
         .reg_write           (ctl_write),
         .reg_read            (ctl_read),
@@ -416,16 +358,11 @@ module tb_meet_regs;
         .reg_write_data      (ctl_write_data),
         .reg_read_data       (ctl_read_data),
         .reg_refused         (ctl_refused),
-        .pll_a_locked        (pll_a_locked),
         .pll_b_locked        (1'b1),
         .domain_in_reset     (4'd0),
         .step_done_level     (1'b0),
         .sweep_dropped_pulse (1'b0),
-        .capture_fault_pulse (1'b0),
-        .soft_reset          (soft_reset),
-        .lock_status         (lock_status),
-        .led                 (led),
-        .irq_n               (irq_n)
+        .capture_fault_pulse (1'b0)
     );
 
     task automatic read_lock(output logic [31:0] value);
@@ -481,14 +418,8 @@ module tb_meet_regs;
     // Run
     // ========================================================================
 
-    string test_name = "none";
-    string out_name;
-
     initial begin
-        void'($value$plusargs("test=%s", test_name));
-        if (!$value$plusargs("out=%s", out_name)) $fatal(1, "tb: error no +out");
-        out_file = $fopen(out_name, "w");
-        if (out_file == 0) $fatal(1, "tb: error cannot open %s", out_name);
+        open_output();
 
         settle(10);
         packet_rst = 1'b0;

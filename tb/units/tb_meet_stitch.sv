@@ -37,6 +37,10 @@ module tb_meet_stitch;
     logic eth_rst  = 1'b1;
     logic fit_rst  = 1'b1;
 
+`define TB_HOST_CLOCK sram_clk
+    `include "tb_meet_common.svh"
+`undef TB_HOST_CLOCK
+
     // ========================================================================
     // Unit and SRAM
     // ========================================================================
@@ -61,12 +65,6 @@ module tb_meet_stitch;
     logic        fit_read_ready;
     logic        fit_data_valid;
     logic [35:0] fit_data;
-    logic        reg_write = 1'b0;
-    logic        reg_read  = 1'b0;
-    logic [11:0] reg_address = '0;
-    logic [31:0] reg_write_data = '0;
-    logic [31:0] reg_read_data;
-    logic        reg_refused;
     logic        sram_clk_pad;
     logic [19:0] sram_a;
     wire  [35:0] sram_dq;
@@ -74,55 +72,9 @@ module tb_meet_stitch;
     logic [3:0]  sram_bw_n;
 
     ocm_stitcher dut (
-        .sram_clk          (sram_clk),
-        .sram_rst          (sram_rst),
-        .dsp_clk           (dsp_clk),
-        .dsp_rst           (dsp_rst),
-        .dump_x_valid      (dump_x_valid),
-        .dump_x_ready      (dump_x_ready),
-        .dump_x_data       (dump_x_data),
-        .dump_y_valid      (dump_y_valid),
-        .dump_y_ready      (dump_y_ready),
-        .dump_y_data       (dump_y_data),
-        .dump_x_written    (dump_x_written),
-        .dump_y_written    (dump_y_written),
-        .slot_busy         (slot_busy),
-        .sweeps_dropped    (sweeps_dropped),
-        .sweep_done_toggle (sweep_done_toggle),
-        .sweep_done_slot   (sweep_done_slot),
-        .eth_clk           (eth_clk),
-        .eth_rst           (eth_rst),
-        .stream_read       (stream_read),
-        .stream_empty      (stream_empty),
-        .stream_data       (stream_data),
-        .stream_done_eth   (stream_done_eth),
-        .fit_clk           (fit_clk),
-        .fit_rst           (fit_rst),
-        .fit_link_rst      (fit_link_rst),
-        .fit_job_update    (fit_job_update),
-        .fit_job_data      (fit_job_data),
-        .fit_job_ready     (fit_job_ready),
-        .fit_job_done      (fit_job_done),
-        .fit_read_valid    (1'b0),
-        .fit_read_ready    (fit_read_ready),
-        .fit_read_address  (20'd0),
-        .fit_data_valid    (fit_data_valid),
-        .fit_data          (fit_data),
-        .reg_write         (reg_write),
-        .reg_read          (reg_read),
-        .reg_address       (reg_address),
-        .reg_write_data    (reg_write_data),
-        .reg_read_data     (reg_read_data),
-        .reg_refused       (reg_refused),
-        .sram_clk_pad      (sram_clk_pad),
-        .sram_a            (sram_a),
-        .sram_dq           (sram_dq),
-        .sram_ce_n         (sram_ce_n),
-        .sram_we_n         (sram_we_n),
-        .sram_adv_ld_n     (sram_adv_ld_n),
-        .sram_bw_n         (sram_bw_n),
-        .sram_oe_n         (sram_oe_n),
-        .sram_cen_n        (sram_cen_n)
+        .*,
+        .fit_read_valid   (1'b0),
+        .fit_read_address (20'd0)
     );
 
     int sram_violations;
@@ -139,13 +91,6 @@ module tb_meet_stitch;
         .cen_n      (sram_cen_n),
         .violations (sram_violations)
     );
-
-    int errors = 0;
-
-    function automatic void fail(input string text);
-        errors = errors + 1;
-        if (errors <= 30) $display("tb: error %s at %0t ps", text, $time);
-    endfunction
 
     // ========================================================================
     // Stream sink
@@ -241,25 +186,10 @@ module tb_meet_stitch;
     end
 
     // ========================================================================
-    // Host side
+    // Register requests
     // ========================================================================
     // The host steps 1 ps after each falling edge, so the cycle count is
     // already advanced and a strobe set here acts on the next rising edge
-
-    task automatic next_cycle();
-        @(negedge sram_clk);
-        #1;
-    endtask
-
-    task automatic write_register(input logic [11:0] address, input logic [31:0] value, output logic refused);
-        next_cycle();
-        reg_write      = 1'b1;
-        reg_address    = address;
-        reg_write_data = value;
-        next_cycle();
-        reg_write = 1'b0;
-        refused   = reg_refused;
-    endtask
 
     task automatic set_register(input logic [11:0] address, input logic [31:0] value);
         logic refused;
@@ -272,12 +202,7 @@ module tb_meet_stitch;
                             output logic refused);
         while (cycle < target) next_cycle();
         if (cycle != target) fail($sformatf("request at cycle %0d, wanted %0d", cycle, target));
-        reg_write      = 1'b1;
-        reg_address    = address;
-        reg_write_data = value;
-        next_cycle();
-        reg_write = 1'b0;
-        refused   = reg_refused;
+        strobe_write(address, value, refused);
     endtask
 
     // ========================================================================
@@ -309,10 +234,6 @@ module tb_meet_stitch;
         while (x_written == written_start && written < 2000) begin next_cycle(); written++; end
         if (written >= 2000) fail("X dump not written");
         push_dump(1'b1, slot, step * POINTS, sweep_last);
-    endtask
-
-    task automatic settle(input int cycles);
-        repeat (cycles) next_cycle();
     endtask
 
     task automatic wait_streams();
@@ -352,7 +273,6 @@ module tb_meet_stitch;
     // word marks the reference cycle. A dry trial measures the completion
     // from there; each trial then places the request at the given offset.
 
-    integer out_file = 0;
     longint lead = -1;
 
     task automatic completion_trial(input string kind, input int offset, input bit dry);
@@ -565,12 +485,7 @@ module tb_meet_stitch;
                 next_cycle();
                 request_ps     = $time;
                 fitting_seen   = dut.fitting[SLOT_HELD];
-                reg_write      = 1'b1;
-                reg_address    = FIT_REQ;
-                reg_write_data = SLOT_HELD;
-                next_cycle();
-                reg_write = 1'b0;
-                refused   = reg_refused;
+                strobe_write(FIT_REQ, SLOT_HELD, refused);
             end
         join
         settle(60);
@@ -631,14 +546,8 @@ module tb_meet_stitch;
     // Run
     // ========================================================================
 
-    string test_name = "none";
-    string out_name;
-
     initial begin
-        void'($value$plusargs("test=%s", test_name));
-        if (!$value$plusargs("out=%s", out_name)) $fatal(1, "tb: error no +out");
-        out_file = $fopen(out_name, "w");
-        if (out_file == 0) $fatal(1, "tb: error cannot open %s", out_name);
+        open_output();
 
         repeat (10) @(negedge sram_clk);
         sram_rst = 1'b0;

@@ -90,7 +90,7 @@ release 1.0 are kept as history in the section that follows.
 | Full-length rates | all four runs pass: both chains at 240 MS/s through one step at 2^16 frames, nothing dropped (559.9 ms); two full sweeps streamed at 25.600 M points/s, equal to the model; the SRAM with every client at once, the fit link at its 50 M words/s; a full-slot fit beside capture and streaming in 48,259,374 fit_clk cycles (643.5 ms, 7.2 % of the planned sweep), all 13 words equal to the model, with the chains dumping until 0.24 ms before its end | stated rates | `runs/rate-05-release-1.1/record.md`, 4877944 |
 | Planted faults caught | every active row of `tests/mutations.tsv` (13 rows; row 10 equivalent) | every row | `make ci`, 8a8d5cd |
 | Top-level testbench against the models | every case in section 12 of the specification passes in CI; the full-length SPI load of every coefficient and gain passes with `make test-long` (clean clone of 4877944, 32.3 minutes) | all pass | `make ci`, 8a8d5cd |
-| CI | `.ci/run` on a clean clone with an empty HOME: 498 passed, 0 failed, 14 min 31 s (871 s) | 20 minutes | `.ci/run`, 8a8d5cd |
+| CI | `.ci/run` on a clean clone with an empty HOME: 498 passed, 0 failed, 16 min 39 s (999 s) at cc78f0e; 14 min 31 s at 8a8d5cd | 20 minutes | `.ci/run`, cc78f0e and 8a8d5cd |
 
 The smallest margin of each interface budget (`doc/io_budgets.rst`, every
 figure resting on the assumed values of its section) is given below.
@@ -124,8 +124,9 @@ those of 5b57a49. The release runs were made from a clean clone of
 8a8d5cd then fixed the pin check, which stopped `make golden` on the
 golden top (review row S20), and the row order of the seed table; it
 changes no netlist, and the golden and combined flash images of run 11
-were built after it. The commits after 8a8d5cd add run records and
-documents. The release checks and
+were built after it. The commits after 8a8d5cd add run records,
+documents and a clean-up of the unit meeting testbenches (cc78f0e), and
+change no RTL, constraint or flow script. The release checks and
 their results are the rows of the status table above. Not met in this
 release, and listed below with their reasons: the interface budget of the
 RGMII transmitter. The list also holds the weaknesses, among them the thin
@@ -203,7 +204,7 @@ the table.
 | 20 | Coverage gaps | weakness | At the top level 78 reachable RTL lines are missed (the golden top, which the production testbench does not instantiate, training failures, lost register responses around a domain reset, fit arithmetic corners such as overflow, NaN and division by zero, a few saturation arms), and 89 lines no input can reach are listed in `tests/coverage_unreachable.tsv`; both count as uncovered (`runs/coverage-02`). |
 | 21 | Rate runs | weakness | The chain and fit runs replace the LVDS input cells by a word-level stand-in to finish in hours. The writer is loaded at 12.4 M words/s at most, because a settle count of at least 4 never allows the 22.5 M words/s case of specification section 5.6 (at most 18.0 M words/s, derived there). The fit link takes at most 50 M words/s (review row S16). The fit run's load rule, failed on the release 1.0 RTL, passes on release 1.1 (`runs/rate-05-release-1.1`). |
 | 22 | Synthesis without ABC's &mfs | weakness | ABC's `&mfs` step aborted on the full image (assertion `Lit >= 0`), and abc9 used the mapping written before it. The step is left out of the script, and a crashed ABC run fails synthesis. |
-| 23 | Test run time | weakness | CI takes 14.5 minutes, set by the top-level flash update file (857 s) that starts first; the top-level cases stop on a CPU-time limit, so a loaded machine no longer fails them and a hung one still does (`tests/test_top_limits.py`). A mutated unit test is stopped at 2.5 times its unmutated time from the same run (verification section 1.3). |
+| 23 | Test run time | weakness | CI takes 14.5 to 16.7 minutes, set by the top-level flash update file (857 to 984 s) that starts first; the top-level cases stop on a CPU-time limit, so a loaded machine no longer fails them and a hung one still does (`tests/test_top_limits.py`). A mutated unit test is stopped at 2.5 times its unmutated time from the same run (verification section 1.3). |
 | 24 | Fit core operand selects | weakness | Router2's heatmaps of the release 1.0 placements put the second area of lasting overuse on the fit core's operand selects (X26 to X37, Y17 to Y36, `runs/router-01`). They were not changed in release 1.1; router2 put run 11's overuse on the LO table instead, and the fit unit's worst paths (9.5 to 10.1 ns against 13.3 ns) run through these selects and the reader. |
 | 25 | Router2 not used | weakness | Router2 finished every seed of the release 1.0 placements in 10 to 11 minutes of routing but missed dsp_clk, eth_clk, fit_clk and on one seed sram_clk, and with `--tmg-ripup` it did not finish in 23 minutes (`runs/router-01`). The flow keeps router1, whose convergence depends on the placement. On run 11's placements it finished seed 3 in 7 minutes but missed dsp_clk (106.1 MHz) and eth_clk (108.4 MHz), and did not converge on seeds 1 and 2 within an hour. |
 

@@ -187,13 +187,13 @@ def pad_direction(module, name):
     return "input", "nothing drives it"
 
 
-def check_directions(module, top=TOP, located=None):
+def check_directions(module, located, top=TOP):
     # A released pad is checked where the constraint file places it; a top
     # that does not use the pad (the golden image) places none, and a
     # placed pad that the netlist lacks is a fault
     faults = []
     for name, allowed in RELEASED_PADS.items():
-        if located is not None and name not in located:
+        if name not in located:
             continue
         direction, reason = pad_direction(module, name)
         if direction is None:
@@ -294,7 +294,7 @@ def parse_lpf(path):
     return pinout
 
 
-def check(lpf, ports, balls, top=TOP, nets=()):
+def check(lpf, ports, balls, top=TOP, nets=(), module=None):
     pinout = parse_lpf(lpf)
     faults = list(pinout.faults)
     for net, (_, number) in pinout.net_frequency.items():
@@ -382,6 +382,10 @@ def check(lpf, ports, balls, top=TOP, nets=()):
         if ball in balls and not CLOCK_FUNCTION.match(actual or ""):
             faults.append((number, "clock %s on %s (%s) is not on a clock input ball"
                            % (port, ball, actual or "general I/O")))
+
+    # Released pads as built
+    if module is not None:
+        faults += check_directions(module, pinout.locate, top)
     return faults
 
 
@@ -410,8 +414,7 @@ def main():
         print("check_pins: %s" % error, file=sys.stderr)
         return 2
 
-    located = set(parse_lpf(args.lpf).locate)
-    faults = check(args.lpf, ports, balls, args.top, nets) + check_directions(module, args.top, located)
+    faults = check(args.lpf, ports, balls, args.top, nets, module)
     for number, message in faults:
         where = "%s:%d" % (args.lpf, number) if number else args.lpf
         print("%s: %s" % (where, message), file=sys.stderr)

@@ -115,8 +115,7 @@ def build_case(case, out):
     return expect
 
 
-def synthesize(work, mdio_case=None):
-    text = PORTS_SV
+def synthesize(work, mdio_case=None, text=PORTS_SV):
     if mdio_case is not None:
         assert MDIO_PAD in text
         text = text.replace(MDIO_PAD, "  mdio_pad u_mdio (.mdio(phy_mdio));\n") + mdio_case
@@ -206,24 +205,12 @@ def test_pin_table_current(tmp_path):
     assert out.read_text() == DOC.read_text(), "doc/pins.rst is stale, rerun scripts/pin_table.py"
 
 
-def without_mdio(work):
-    # The ports of the production top less phy_mdio, as the golden top
-    # leaves the MDIO pad out
+def test_top_without_mdio_pad(tmp_path):
+    # A top that does not use the released pad, as the golden top, passes
+    # when its constraint file places no such pad, and fails when it does
     text = PORTS_SV.replace("  inout  wire         phy_mdio,\n", "").replace(MDIO_PAD, "")
     assert "phy_mdio" not in text
-    (work / "ocm_top.sv").write_text(text)
-    env = dict(os.environ, TMPDIR="/tmp", TERM="xterm")
-    result = subprocess.run([tool("yosys"), "-q", "-p",
-                             "read_slang ocm_top.sv; synth_ecp5 -top ocm_top -json ocm_top.json"],
-                            cwd=work, env=env, capture_output=True, text=True, timeout=600)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return work / "ocm_top.json"
-
-
-def test_top_without_mdio_pad(tmp_path):
-    # A top that does not use the released pad passes when its constraint
-    # file places no such pad, and fails when the file places it
-    netlist = without_mdio(tmp_path)
+    netlist = synthesize(tmp_path, text=text)
     lpf = tmp_path / "no_mdio.lpf"
     lpf.write_text("".join(line for line in LPF.read_text().splitlines(keepends=True)
                            if '"phy_mdio"' not in line))

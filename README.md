@@ -90,7 +90,7 @@ release 1.0 are kept as history in the section that follows.
 | Full-length rates | all four runs pass: both chains at 240 MS/s through one step at 2^16 frames, nothing dropped (559.9 ms); two full sweeps streamed at 25.600 M points/s, equal to the model; the SRAM with every client at once, the fit link at its 50 M words/s; a full-slot fit beside capture and streaming in 48,259,374 fit_clk cycles (643.5 ms, 7.2 % of the planned sweep), all 13 words equal to the model, with the chains dumping until 0.24 ms before its end | stated rates | `runs/rate-05-release-1.1/record.md`, 4877944 |
 | Planted faults caught | every active row of `tests/mutations.tsv` (13 rows; row 10 equivalent) | every row | `make ci`, 8a8d5cd |
 | Top-level testbench against the models | every case in section 12 of the specification passes in CI; the full-length SPI load of every coefficient and gain passes with `make test-long` (clean clone of 4877944, 32.3 minutes) | all pass | `make ci`, 8a8d5cd |
-| CI | `.ci/run` on a clean clone with an empty HOME: 498 passed, 0 failed, 16 min 39 s (999 s) at cc78f0e; 14 min 31 s at 8a8d5cd | 20 minutes | `.ci/run`, cc78f0e and 8a8d5cd |
+| CI | `.ci/run` on a clean clone with an empty HOME: 498 passed, 0 failed, 14 min 49 s (889 s) at f2dc2d7; 16 min 39 s at cc78f0e and 14 min 31 s at 8a8d5cd | 20 minutes | `.ci/run`, f2dc2d7, cc78f0e and 8a8d5cd |
 
 The smallest margin of each interface budget (`doc/io_budgets.rst`, every
 figure resting on the assumed values of its section) is given below.
@@ -125,8 +125,9 @@ those of 5b57a49. The release runs were made from a clean clone of
 golden top (review row S20), and the row order of the seed table; it
 changes no netlist, and the golden and combined flash images of run 11
 were built after it. The commits after 8a8d5cd add run records,
-documents and a clean-up of the unit meeting testbenches (cc78f0e), and
-change no RTL, constraint or flow script. The release checks and
+documents, a clean-up of the unit meeting testbenches (cc78f0e) and one
+parse of the constraint file in the pin check (f2dc2d7), and change no
+RTL, constraint or netlist. The release checks and
 their results are the rows of the status table above. Not met in this
 release, and listed below with their reasons: the interface budget of the
 RGMII transmitter. The list also holds the weaknesses, among them the thin

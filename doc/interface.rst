@@ -47,9 +47,12 @@ Bit    Name            Meaning
 7:4    ``tag``         always 0xA, so a floating MISO is detected
 =====  ==============  =====================================================
 
-A frame whose ``spi_cs_n`` rises before byte 6 completes is discarded and
-issues nothing. A write frame cut later has issued its write, and only its
-status byte is lost. Read data of a refused or timed-out access is zero.
+A refused write answers 0xA9.
+
+A write frame whose ``spi_cs_n`` rises before byte 6 completes issues
+nothing. A read frame cut after byte 1 has issued its read. A write frame
+cut later has issued its write, and only its status byte is lost. Read
+data of a refused or timed-out access is zero.
 
 2  Register Map
 ===============
@@ -71,6 +74,8 @@ Domain  Name      Clock            Contents
 5       flash     ctl_clk          configuration flash bridge
 ======  ========  ===============  ==========================================
 
+Domains 6 and 7 read as zero and ignore writes (status 0xA1).
+
 Inside every domain the bridge drives a local bus: one-cycle ``reg_write``
 or ``reg_read`` strobes with ``reg_address[11:0]`` and
 ``reg_write_data[31:0]``. The block answers with ``reg_read_data[31:0]``
@@ -89,9 +94,11 @@ Address  Name              Access  Reset        Description
                                                 image version
 0x001    ``IMAGE``         R       0 or 1       1 in the golden image
 0x002    ``LOCK``          R       0            [0] PLL A locked, [1] PLL B
-                                                locked, [8] PLL A lost lock
-                                                (sticky), [9] PLL B lost
-                                                lock (sticky)
+                                                locked, [8] PLL A unlocked
+                                                since the last clear
+                                                (sticky, so set after
+                                                power-up), [9] the same for
+                                                PLL B
 0x003    ``LOCK_CLEAR``    W1C     -            [8], [9] clear sticky flags
 0x004    ``SOFT_RESET``    RW      0            [0] dsp, [1] sram, [2] eth,
                                                 [3] fit; a set bit holds the
@@ -839,6 +846,7 @@ Access                 Golden image
 ctl ``IMAGE``          reads 1
 ctl ``LOCK``           reads 0x0300: no PLL, both lost-lock flags set
 ctl ``RESET_STATE``    reads 0xB: dsp, sram and fit held in reset
+ctl ``SOFT_RESET``     read and written, no effect
 domains 1, 2, 4        every access answers ``in_reset`` (status 0xA2)
 eth 0x000              ``PHY_CONTROL``, RW, reset 1: [0] hold the PHY in reset
 other eth              read as zero, writes ignored
@@ -1310,8 +1318,8 @@ following table.
        domain, so the fitting bit stays set until the result.
      - ``test_unit_meetings.py::test_dsp_reset_in_fit``
    * - sram reset in a step or a stream
-     - The step ends as lost. The stream is cut, and earlier sweeps can
-       no longer be requested.
+     - The step runs to its end in the chains and then ends as lost. The
+       stream is cut, and earlier sweeps can no longer be requested.
      - ``test_top.py::test_top_reset_sram``
    * - sram reset in a fit
      - The fit is abandoned without a result. The fitting bit clears, and

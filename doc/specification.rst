@@ -180,12 +180,13 @@ sram_clk      dsp_clk       dump FIFO read pointers         Gray FIFO           
 sram_clk      dsp_clk       dump written X and Y            toggle pulse                      8.0 ns
 sram_clk      dsp_clk       slot busy, 16 bits              2-FF, independent levels          8.0 ns
 dsp_clk       sram_clk      dsp reset as dump flush         2-FF                              10.0 ns
-sram_clk      eth_clk       stream words, 38 bits           Gray FIFO, 512 words              10.0 ns
+sram_clk      eth_clk       stream words, 38 bits           Gray FIFO, 1,024 words            10.0 ns
 eth_clk       sram_clk      stream FIFO read pointer        Gray FIFO                         8.0 ns
 sram_clk      eth_clk       sweep done and its slot         toggle, slot bundled              8.0 ns
 eth_clk       sram_clk      stream done                     toggle pulse                      10.0 ns
 eth_clk       sram_clk      eth reset as stream flush       2-FF                              10.0 ns
 dsp_clk       eth_clk       status words, 96 bits           bundled snapshot, full handshake  8.0 ns
+sram_clk      eth_clk       ``SWEEPS_DROPPED``, 32 bits     bundled snapshot, full handshake  8.0 ns
 ctl_clk       eth_clk       lock and reset state, 32 bits   bundled snapshot, full handshake  8.0 ns
 ctl_clk       bridged       register request, write flag,   toggle handshake, bundled         8.0 ns
                             address, write data
@@ -196,12 +197,13 @@ PLL A, B      ctl_clk       lock                            2-FF                
 PLL A, B      bridged       lock                            reset synchronizer                none
 dsp_clk       ctl_clk       step done                       2-FF                              12 ns
 dsp_clk       ctl_clk       capture fault X and Y           toggle pulse                      12 ns
+sram_clk      ctl_clk       sweep dropped                   toggle pulse                      12 ns
 rgmii_rxc     eth_clk       received bytes and frame        Gray FIFO, 16 words               8.0 ns
                             marks, 10 bits
 eth_clk       rgmii_rxc     receive FIFO read pointer       Gray FIFO                         8.0 ns
 eth_clk       rgmii_rxc     eth reset                       reset synchronizer                none
 fit_clk       eth_clk       fit result toggle and words,    toggle, words bundled             8.0 ns
-                            384 bits
+                            416 bits
 pins          ctl_clk       ``spi_sclk``, ``spi_cs_n``,     2-FF oversampling                 I/O
                             ``spi_mosi``                                                      budget
 pins          eth_clk       ``pps_in``                      2-FF                              I/O
@@ -651,9 +653,12 @@ add a fabric register behind it, three cycles in all, because the four
 blocks of a bit slice otherwise share the bank select LUTs and nextpnr's
 static placer then left half of the twelve blocks overlapping out of
 context. Fabric registers stand before and after each multiplier, so no
-fabric path ends or starts at a multiplier pin. The registers are inside the blocks, so the EBR
-and multiplier counts above are unchanged. The latencies are given in
-section 10 of the data path document.
+fabric path ends or starts at a multiplier pin. The registers are inside
+the blocks, so the EBR and multiplier counts above are unchanged. The
+latencies are given in section 10 of the data path document.
+``ocm_ram_tdp``, used by neither image, answers a read one cycle after its
+enable. A read of a word that the other port writes in the same cycle, and
+two writes of one word in one cycle, give undefined data.
 
 5.10  Receive Path
 ------------------
@@ -705,7 +710,8 @@ buffer, and the byte count stops at 2,047.
 The host loads the window and the gains, sets ``POINT_COUNT``,
 ``FRAMES_LOG2``, ``SETTLE``, ``FFT_SCALE`` and ``MODE``, tunes the LO and
 writes ``STEP_CMD`` with the step index, the slot and the last-step flag.
-The sequencer checks the command, copies every setting and hands the same
+After configuration every window coefficient and gain is zero. The
+sequencer checks the command, copies every setting and hands the same
 copy to both chains, so a setting written after acceptance never reaches a
 step in progress. Setting, window and gain writes are refused while a step
 is active.
@@ -1122,17 +1128,18 @@ dsp
 sram
     The SRAM contents are kept. The slot state, sweep numbers, busy bits,
     ``SWEEPS_DROPPED``, ``STREAM_CTRL``, ``READ_PHASE``, ``FIT_CTRL`` and
-    ``FITS_SKIPPED`` return to their reset values, so the host rewrites ``READ_PHASE`` before it relies on a
-    read. Words in the dump FIFOs are lost, and the chains hold their dump
-    words while the FIFO write sides are in reset. The points of lost words
-    keep the contents and the parity of the previous sweep. The sequencer
-    sees the sram reset and ends an active step as lost (``SEQ_STATUS``
-    bit 3, with step done), so the next command is accepted. The stream is
-    cut and its packet in
-    progress is not sent. Previously completed sweeps can no longer be
-    requested. A fit in progress is abandoned and gives no result, because
-    its reads are lost with the link FIFOs. The fit registers and the held
-    result are kept.
+    ``FITS_SKIPPED`` return to their reset values, so the host rewrites
+    ``READ_PHASE`` before it relies on a read. Words in the dump FIFOs are
+    lost, and the chains hold their dump words while the FIFO write sides
+    are in reset. The points of lost words keep the contents and the parity
+    of the previous sweep. The chains finish an active step through the
+    reset, and the sequencer then ends it as lost (``SEQ_STATUS`` bit 3,
+    with step done), so the step never waits for dump words lost in the
+    reset. ``STEP_CMD`` is refused with code 1 until then. The stream is
+    cut and its packet in progress is not sent. Previously completed sweeps
+    can no longer be requested. A fit in progress is abandoned and gives no
+    result, because its reads are lost with the link FIFOs. The fit
+    registers and the held result are kept.
 
 eth
     The stream is cut, its packet in progress is not sent and the slot's
